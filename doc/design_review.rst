@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work, by readers who had only the requirements and the plan, and again later by a second reading of the plan. Each finding below gives the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that covers it. Bench runs are named by their plusargs (``+test=NAME``), and layout runs by their record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Entry = (row / 4) mod 128 repeats every 512 rows, so a slice reaches only 16 of each bank's entries and each stripe waits for its predecessor's rows. A 5-nonzero stencil at C = 16 with a 40-cycle PE round trip runs at 0.5 descriptors a cycle.
+     - high
+     - Strict round-robin dispatch. Bank and entry come from the row's position in its range without the slice bits (four banks: bank p[1:0], entry {p[11:9], p[5:2]}).
+     - ``light``: rows of 5 and 24 nonzeros at C = 16 with a PE latency of 60 to 150 cycles, rate printed
+   * - R2
+     - The merge macros are not reset. After a reset in mid-range and a resend, a row finds its old tag and count and merges a stale partial.
+     - high
+     - Every entry is written free after reset before any port accepts. Completion writes the entry free. A partial for an entry that is not open is dropped and flagged.
+     - ``reset``: reset in mid-range, then the same matrix with exact sums, a stray partial, a transfer in the first cycle after reset
+   * - R3
+     - The header had no stripe length and the FIFO no tag bit, so a 101-pointer range waits for ever. One header register is overwritten while seven stripes queue, and a header without its own credit overflows the FIFO.
+     - high
+     - Headers are FIFO entries marked by a flag in flip-flops. The stripe's end and valid lanes travel with each beat. Dispatch waits for nine credits.
+     - ``ranges``: row counts 1, 63, 64, 65 and 100, one slice's PE held until seven stripes queue, FIFO overflow assertion
+   * - R4
+     - A 23-bit tag leaves 9 count bits, so a 625-chunk row completes after 113 partials with a wrong sum.
+     - high
+     - 28-bit count, 4-bit check tag, one open row an entry.
+     - ``long``: rows of 625 chunks at C = 16 and C = 64. The longest row (2\ :sup:`28` - 1 chunks) is not run, since it takes 2\ :sup:`28` cycles.
+   * - R5
+     - An early tlast or a bad C leaves ingress and drain waiting on each other until reset.
+     - medium
+     - A range ends at tlast or at its count. Surplus beats are dropped. Bad C and a zero count are rejected. Each sets a sticky flag.
+     - ``ranges``: short range, long range, C of 0, 15 and 65, count 0, each followed by an exact range
+   * - R6
+     - A partial two cycles behind another of the same row reads the macro at the edge of the first one's write and loses it.
+     - high
+     - Read, add, write loop with the whole entry forwarded from the write-back register and the two behind it.
+     - ``spacing``: partials of one row 1, 2 and 3 cycles apart with a close and another row of the bank between
+   * - R7
+     - FP32 add and forward mux in one cycle need 1.0 to 1.3 ns at SS.
+     - high
+     - Two-stage add after a registered read, forward mux ahead of the first stage.
+     - slice placement at SS with the merge paths reported; ``heavy``: one 256-chunk row with exact sums
+   * - R8
+     - A collector that grants one slice a cycle limits rows of 4.5 chunks to 4,500 descriptors a kcycle.
+     - medium
+     - Two slices a cycle, one-record beats when only one is ready.
+     - ``results``: rows of 288 and 450 nonzeros at C = 64, records a cycle printed
+   * - R9
+     - Closes take bank slots, so 15-nonzero rows at C = 16 run at 0.71 descriptors a cycle on two banks.
+     - medium
+     - Partials first, closes in idle slots or with a partial of their row. Four banks carry the full rate.
+     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. The same stream at two banks needs a parameter override, which the bench may not make, and is not run.
+   * - R10
+     - A run of one row's chunks merges one partial every two cycles, so 160-nonzero rows at C = 16 hold a slice near 0.5 descriptors a cycle.
+     - medium
+     - The specification states the envelope. The workload figure uses rows of four to eight chunks.
+     - ``heavy``: heavy rows with their rate printed beside the workload figure
+   * - R11
+     - A tree built to 110 ps reads about 75 ps at the typical corner, above sign-off's 60 ps bar, and B0 freezes it.
+     - medium
+     - Both levels build their trees to 60 ps at the typical corner.
+     - clocks check after the first clock tree, at both levels (not run yet)
+   * - R12
+     - Free-running macro clocks cost 4.6 mW a macro and push the top's drop near 4%.
+     - high
+     - Macro clocks gated by their enables in the wrappers. Bump pitch derived from the measured power.
+     - slice workload power and the ir check at both levels (not run yet)
+   * - R13
+     - 110 x 80 um cannot hold 54%, since macros and scan cells already read 64.8%.
+     - medium
+     - Utilization counted as the tools count it, core sized from the scan netlist plus growth.
+     - the floorplan check and sign-off's placement figures
+   * - R14
+     - If the SRAM clock advance just meets A0 hold, B0's extra 5 ps fails all 632 timed macro inputs of a slice.
+     - medium
+     - Tree, skew and SRAM clock advance sized for B0. A B0 timing run on each routed A0 database counts the ECO's cells.
+     - B0 timing run on the routed A0 database (not run yet)
+
+The first review also noted that a row-length pattern of 20, 4, 4, 4 nonzeros puts 1.5 operations a cycle on one bank. The per-bank queues absorb it, and ``banks`` runs it.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - C = 16, 1000 rows, tlast on the third pointer beat. A header sent ahead of stripe 0 says 63 rows, so the slice waits for five more beats and never drains. Holding the header until the stripe's end breaks the fixed latency.
+     - high
+     - The header carries no length. Each beat carries its stripe-end mark and valid lanes, kept in flip-flops beside the FIFO.
+     - ``ranges``: tlast on the third beat of a 1000-row range, then an exact range
+   * - S2
+     - The last split row of range A returns its partials 100 cycles after its descriptors. FIFO credits and the results path look empty, so range B's base is applied and A's record is written into B's area.
+     - high
+     - Each slice reports a registered idle that covers its FIFO, pipeline, open entries, close queues, banks and result queue. A configuration waits for every slice's idle, every credit and an empty collector.
+     - ``empty``: late partials of range A with range B on another base
+   * - S3
+     - Empty rows after the last cut of a stripe belong to no chunk, so their results keep stale values.
+     - medium
+     - An empty row at a cut belongs to the next chunk. A stripe whose rows after the last cut are all empty issues a zero-count descriptor spanning them, which the PE cluster accepts.
+     - ``empty``: a stripe of only empty rows, and stripes that end in empty rows after a cut
+   * - S4
+     - m_axis_res_tlast had no meaning. A range with no split row gives no beat, and the collector cannot know its last record.
+     - medium
+     - One result packet a range, ended by a closing beat with tkeep 0, tlast 1 and the record count, once everything has drained. Record beats have tlast 0.
+     - every run checks the closing beat of each accepted range
