@@ -1,0 +1,98 @@
+# gatesyn tools/synth.tcl LEVEL OUT_DIR RTL_FILES..
+lassign $argv level out_dir
+set rtl_files [lrange $argv 2 end]
+file mkdir $out_dir
+
+set platform /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform $::env(PLATFORM_DIR)
+}
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# slow corner, LVT first so that it gives the flops and clock gates, then SLVT
+foreach vt {L SL} {
+    set tag [dict get {L LVT SL SLVT} $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_*.lib*]
+    }
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_*.lib]
+}
+
+# macros last, since the first library sets the units
+set macros {fakeregfile_64x64 fakeregfile_128x64}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# the top times its slices by the slice's own view once the slice has been placed
+set slice_view [file dirname $out_dir]/rb_slice/rb_slice_ss.lib
+if {$level ne "rb_slice" && [file exists $slice_view]} {
+    read_liberty $slice_view
+}
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# DFFHQx4 has no scan twin, so every register must be a DFFHQN that the layout swaps
+# for SDFH. Scan flops and clock gates come from the layout and the wrappers only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# keep every register of the text under its own name and polarity, so that sign-off's
+# register-by-register comparison with the RTL can follow the netlist
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+if {$level eq "rb_slice"} {
+    set boxes $macros
+} else {
+    set boxes [concat $macros rb_slice]
+}
+set box_options {}
+foreach box $boxes {
+    lappend box_options -blackbox $box
+}
+read_rtl -top $level {*}$box_options {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/$level.sdc
+
+synthesize -stages $out_dir/synth_stages
+
+write_netlist $out_dir/synth.v
+report_results > $out_dir/synth_results.txt
+report_cell_usage > $out_dir/synth_cells.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+
+# cell count, area and SLVT share, macros and slices apart
+set cells 0
+set slvt 0
+set area 0.0
+set macro_count 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {$master in $boxes} {
+        incr macro_count
+        continue
+    }
+    incr cells
+    set area [expr {$area + [get_property $cell area]}]
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set summary [open $out_dir/synth_summary.txt w]
+puts $summary "level $level"
+puts $summary "cells $cells"
+puts $summary "macros $macro_count"
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary "slvt_cells $slvt"
+puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+close $summary

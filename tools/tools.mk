@@ -1,0 +1,14 @@
+# synthesis, place and route, simulation, equivalence
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+THREADS ?= 8
+
+# synthesis of one level: LEVEL OUT_DIR RTL_FILES..
+SYNTH_RUN = $(SYNTH) $(PROJECT_DIR)/tools/synth.tcl
+
+# the layout tool takes OpenROAD's command line and scripts, and runs the stock flow
+PNR_EXE ?= $(shell command -v $(PNR))
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
