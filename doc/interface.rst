@@ -366,11 +366,11 @@ After any of these the next good range runs exactly. A configuration beat with `
 Reset
 -----
 
-The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's outputs are at their reset values from edge r + 2 and the slices' from edge r + 4, so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. While reset is asserted, and until the cycle named below, ``s_axis_ptr_tready`` and every ``pe<n>_part_ready`` are low, ``m_axis_res_tvalid`` and every ``pe<n>_desc_valid`` are low, and ``status_flags`` is 0. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16.
+The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's outputs are at their reset values from edge r + 2 and the slices' from edge r + 4, so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. While reset is asserted, and until the cycle named below, ``s_axis_ptr_tready`` and every ``pe<n>_part_ready`` are low, ``m_axis_res_tvalid`` and every ``pe<n>_desc_valid`` are low, and ``status_flags`` is 0 until a transfer sets a flag. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16.
 
 The merge macros are not reset, so each bank writes every entry free after reset before the slice accepts a partial.
 
-Let t\ :sub:`0` be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``pe<n>_part_ready`` is first high in the cycle that ends at edge t\ :sub:`0` + 134, and ``s_axis_ptr_tready`` in the cycle that ends at edge t\ :sub:`0` + 138. A beat offered from the first cycle after reset is accepted at that edge.
+Let t\ :sub:`0` be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``pe<n>_part_ready`` is first high in the cycle that ends at edge t\ :sub:`0` + 134, and ``s_axis_ptr_tready`` in the cycle that ends at edge t\ :sub:`0` + 137. With ``test_mode`` high the synchronizer is bypassed and both figures are two cycles earlier. A beat offered from the first cycle after reset is accepted at that edge.
 
 Sequences that meet on one resource
 -----------------------------------

@@ -1,0 +1,33 @@
+include = "signoff/rb_slice.limits.toml"
+name = "rb_slice-$variant"
+design = "designs/rb_slice.json"
+
+[vars]
+variant = "a0"
+
+[files]
+synth = "build/rb_slice/synth.v"
+def = "build/rb_slice/final.def"
+gds = "build/rb_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rb_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rb_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
