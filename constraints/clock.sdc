@@ -1,0 +1,23 @@
+# sign-off names the mode, func or shift. Without it the layout mode applies, which times
+# func with scan_en left free, so that the shift paths get hold repair.
+set mode layout
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+set period 1176
+if {$mode eq "shift"} {
+    set period 10000
+}
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_max_transition 160 [current_design]

@@ -1,0 +1,33 @@
+# test controls
+if {$mode eq "shift"} {
+    # scan muxes select scan_in in shift mode
+    set_case_analysis 1 [get_ports scan_en]
+    # the synchronizer bypass makes rst_n a plain synchronous input in shift mode
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+    # scan muxes select the functional data in func mode
+    set_case_analysis 0 [get_ports scan_en]
+    # rst_n passes through the reset synchronizer in func mode
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # the layout mode is func with scan_en free, so that its tree and the shift paths are timed
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# scan ports, on the west edge
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max $west_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $west_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+if {$mode eq "layout"} {
+    # scan_en changes only between shift and capture, at the 10 ns shift clock, so its
+    # tree gets four functional periods, which is less than its share of a shift period
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    # hold of the same relaxed paths stays at the launching edge
+    set_multicycle_path -hold 3 -from [get_ports scan_en]
+}

@@ -1,0 +1,162 @@
+# scan chains by location. The flops are ordered along a serpentine over strips of rows,
+# and the order is cut into SCAN_CHAINS chains of equal length, each run so that it ends
+# near its scan_out port. In a slice the RTL ties scan_out low and the chain replaces the
+# tie. At the top the ports carry the slices' chains, and the top's segment goes last,
+# between u_slice7 and scan_out, so that the port is fed from nearby. SDFH has QN only,
+# so each stage inverts, and a chain of odd length gives the complement of its input.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {int(2.7 * $dbu)}]
+set ::scan_buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+
+proc is_buffer {iterm} {
+    string match BUF* [[[$iterm getInst] getMaster] getName]
+}
+
+proc output_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc port_location {bterm} {
+    lassign [$bterm getFirstPinLocation] found x y
+    list $x $y
+}
+
+# a port buffer between a port and the chain, so that the port switches behind a cell
+proc port_buffer {bterm input output} {
+    set name "scan_port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set buffer [odb::dbInst_create [ord::get_db_block] $::scan_buffer_master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[port_location $bterm]
+    $buffer setPlacementStatus PLACED
+}
+
+# the net behind a scan_in port's input buffer, made if the port has none
+proc scan_input {bterm} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer $iterm]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set inner [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_scan"]
+    port_buffer $bterm $net $inner
+    return $inner
+}
+
+# the net in front of a scan_out port's output buffer, made if the port has none
+proc scan_output {bterm} {
+    set net [$bterm getNet]
+    set driver [output_of $net]
+    if {$driver ne "NULL" && [is_buffer $driver]} {
+        return [[[$driver getInst] findITerm A] getNet]
+    }
+    set inner [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_scan"]
+    if {$driver ne "NULL"} {
+        $driver disconnect
+        $driver connect $inner
+    }
+    port_buffer $bterm $inner $net
+    return $inner
+}
+
+proc distance {inst point} {
+    set box [$inst getBBox]
+    lassign $point x y
+    expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+}
+
+# scan flops in serpentine order
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {($y - [$core yMin]) / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $inst $row $along]
+}
+set flops [lsort -integer -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
+set flops [lmap entry $flops {lindex $entry 0}]
+
+set total [llength $flops]
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # the pins that the chain feeds at its end, and its input, which is the port's own in
+    # a slice, where the RTL ties scan_out low, and the slices' chain at the top
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [scan_output $scan_out]
+    set ends {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend ends $iterm
+            $iterm disconnect
+        }
+    }
+    set driver [output_of $out_net]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver ne "NULL"} {
+            $driver disconnect
+        }
+        odb::dbNet_destroy $out_net
+        set previous [scan_input $scan_in]
+    } else {
+        set previous $out_net
+    }
+    if {[distance [lindex $members 0] [port_location $scan_out]] < [distance [lindex $members end] [port_location $scan_out]]} {
+        set members [lreverse $members]
+    }
+
+    set index 0
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            $output connect $previous
+        }
+        puts $chain_file "$chain $index [$inst getName]"
+        incr index
+    }
+
+    foreach end $ends {
+        $end connect $previous
+    }
+    puts "scan stitch: chain $chain, $length flops, [expr {$length % 2 ? {inverting} : {not inverting}}]"
+}
+close $chain_file
+
+# ties that the ports no longer need
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# supplies of the port buffers
+global_connect
