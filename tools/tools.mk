@@ -12,3 +12,6 @@ SYNTH_RUN = $(SYNTH) $(PROJECT_DIR)/tools/synth.tcl
 # the layout tool takes OpenROAD's command line and scripts, and runs the stock flow
 PNR_EXE ?= $(shell command -v $(PNR))
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# the netlist of a layout stage against the RTL: LEVEL STAGE
+EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh

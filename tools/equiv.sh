@@ -1,0 +1,76 @@
+#!/bin/bash
+# equiv.sh LEVEL STAGE: the netlist of a layout stage against the RTL
+set -euo pipefail
+level=$1
+stage=$2
+project=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$project/build}
+work=$(realpath -m "$build/$level/equiv")
+libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+threads=${THREADS:-4}
+
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$project"
+
+# the layout's netlist
+cat > "$work/write.tcl" <<TCL
+source flow/libraries.tcl
+read_db $build/$level/$stage.odb
+write_verilog $work/in/layout.v
+TCL
+LEVEL=$level BUILD_DIR=$build laypnr -exit -no_init -threads "$threads" "$work/write.tcl" > "$work/write.log" 2>&1
+
+# slow-corner cells of both flavours, then the macros
+lib_files=()
+for flavour in LVT SLVT; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+        lib_files+=("$(ls "$libs"/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib* | head -1)")
+    done
+done
+lib_files+=("$libs/fakeregfile_64x64.lib" "$libs/fakeregfile_128x64.lib")
+
+# the reference, without the scan outputs that only the layout drives
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
+boxes=(--blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64)
+if [ "$level" = monza_rb ]; then
+    boxes+=(--blackbox rb_slice)
+fi
+gatesyn ref --top "$level" $(printf -- '--lib %s ' "${lib_files[@]}") "${boxes[@]}" --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
+
+# the same port taken off a copy of the layout's netlist
+python3 - "$work/in/layout.v" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, rest = text.partition(");")
+head = re.sub(r"\n\s*scan_out,", "", head, count=1)
+rest = re.sub(r"output (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", rest, count=1)
+open(sys.argv[2], "w").write(head + sep + rest)
+PY
+
+cp -r "$build/$level/synth_stages" "$work/in/stages"
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    printf "liberty_files: [%s]\n" "$(printf "'%s', " "${lib_files[@]}" | sed 's/, $//')"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk']"
+    echo "constants: {scan_en: 0}"
+    echo "hints: ['in/stages']"
+    echo "threads: $threads"
+    echo "budget_wall_s: 1200"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'equiv.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -h "Verdict" run.log || tail -5 run.log
+exit $status
