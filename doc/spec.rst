@@ -249,3 +249,66 @@ A slice issues at most one descriptor a cycle, so the block's peak is 8,000 desc
 Rows of four to eight chunks therefore run at the cutter's rate. Light rows (under C nonzeros) are held by the ingress at 7.1 rows a cycle, and so give 7.1 x (rows' nonzeros / C) descriptors a cycle at most. With fewer than four banks, closes compete with partials for slots. Light split rows then run below one descriptor a cycle: rows of 15 nonzeros at C = 16 give 28 partials and 14 closes for 15 chunks, which two banks take in 21 cycles (0.71 descriptors a cycle) when no close rides with a partial.
 
 The workload figure counts descriptors issued by all slices per thousand cycles after the pipeline has primed and before it flushes (VERTIPH, a visual language for streamed FPGA image processing, section 2.1.3), with rows of four to eight chunks. The limit is 7,600.
+
+Floorplan
+---------
+
+The block is a rectangle. The slices stand in a column against the east edge, ``u_slice0`` at the north, with channels of 4 um between them (10 um at most). The top logic and the spine take a 34 um column along the west edge, with the ingress and results pins at its middle, so that the spine's root sits at the middle and every slice is the same number of stages away. Each slice's PE pins lie on the block's east edge within that slice's height, and the top leaves them unbuffered, since they run straight into the slice's registered ports across the edge.
+
+Slice outline
+~~~~~~~~~~~~~
+
+A slice is 296 rows (79.92 um) tall, which sets the block's height, and as wide as its area needs. Utilization is counted as the tools count it: standard cells, taps and macros over the core area, without fill and decap. The core is sized from the scan netlist's cell area A\ :sub:`s` (each flip-flop counted as its scan twin), the growth g that the tree and repair add (8 to 24% on this kit, taken as 15%) and the macro area A\ :sub:`m`:
+
+   core area = (A\ :sub:`s` x g + A\ :sub:`m`) / 0.54
+
+The macros are four FIFO macros of 8.36 x 28.0 um and four merge macros of 8.36 x 33.6 um, 2,060 um\ :sup:`2` in all. The FIFO macros sit toward the west edge and the merge macros toward the east edge, in back-to-back pairs flush with the north and south edges, each with its pin edge facing the logic that drives it. The band across the middle stays free of macros for the 256-bit beat path and the PE paths. An 18 um strip between each macro column and the outline keeps the port registers near their pins, and keeps the row pieces there above the 14 um below which they get no tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - first layout (run 004)
+   * - slice cells after synthesis
+     - 26,000
+     - 38,157
+   * - scan cell area
+     - 3,640 um\ :sup:`2`
+     - 6,315 um\ :sup:`2`
+   * - slice core
+     - 145 x 80 um
+     - 214.49 x 79.92 um
+   * - block outline
+     - 185 x 670 um
+     - 254.65 x 677.97 um
+
+The slice's netlist is half again as large as planned, because the merge banks keep their queues, the row number and three forwarding copies in flip-flops, and each of about 9,000 flip-flops needs an inverter behind its QN-only output. The outline is re-derived from the netlist at RTL freeze.
+
+Routing layers and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slices route signals on M1 to M6 and the top on M1 to M7, with the router starting at M2 above the cells' own M1 pins and rails. A slice's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are its supply pins. The top's grid lands M8 and M9 on them and feeds the top column down to M1. The 3% IR-drop limit is shared out as 2.25% for the top, from the chip's bumps to the slice pins, and 0.75% for the slice, from its pins to its cells, because the two drops add.
+
+Slice port budgets
+------------------
+
+The slice's west ports face the spine's tap registers, which sit in the top column beside the slice, within about 40 um of the slice's pins. A tap register's clock-to-output and that wire take under 150 ps at SS, so the slice keeps 300 ps outside for its west inputs and outputs, which leaves 876 ps inside less uncertainty and derate. The PE ports run straight from the slice's pins to the block's east edge, so they keep the block's 470 ps. In ``shift`` every port has half the period outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the slice (``func``)
+     - driver and load
+   * - ``sp_*``, ``res_*``, ``status_*``, ``rst_n``, scan
+     - 0 to 300 ps
+     - BUFx4_ASAP7_75t_L, 10 fF
+   * - ``pe_*``
+     - 0 to 470 ps
+     - BUFx4_ASAP7_75t_L, 10 fF
+
+Scan and clock gating
+---------------------
+
+Scan is full, with SDFH flip-flops (QN only, so a chain inverts at every stage), four chains a level balanced within one flip-flop, and a buffered ``scan_en`` tree. The layout swaps every DFFHQN for its SDFH twin after the floorplan and stitches the chains by location after global placement. At the top, each chain runs from ``scan_in[j]`` through the eight slices' chain j in order and then through the top's own flip-flops to ``scan_out[j]``, so that the top's segment, not the south slice, drives the port at the middle of the west edge. Clock gates are ICG cells behind ``rb_clock_gate``, with the test enable driven by ``scan_en``. The SRAM wrappers gate each macro's read and write clocks by their enables, because the macros' Liberty charges 1.345 pJ on every clock edge.

@@ -96,3 +96,8 @@ ci-place: gp-slice
 		grep "ci-place" $(BUILD_DIR)/rb_slice/ci_checks_$$mode.log; \
 	done
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py rb_slice $(BUILD_DIR)/rb_slice/3_3_place_gp.def
+
+# the slice's netlist after global placement against its RTL
+.PHONY: equiv-slice
+equiv-slice: gp-slice
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) $(EQUIV_RUN) rb_slice 3_3_place_gp
