@@ -20,9 +20,9 @@ stock_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Make
 
 # a layout script on one stage of a level, and the picture of that stage
 layout_script = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD_DIR) PROJECT_DIR=$(PROJECT_DIR) $(PNR_RUN) $(PROJECT_DIR)/flow/$(3).tcl
-picture = cd $(BUILD_DIR)/$(1) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(2)_picture.log 2>&1 \
-	|| echo "no picture of $(1) $(2), see $(BUILD_DIR)/$(1)/$(2)_picture.log"
+PYTHON_EXE ?= /opt/eda/bin/python3
+picture = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/picture.py $(BUILD_DIR)/$(1)/$(2).def $(BUILD_DIR)/$(1)/$(2).png \
+	$(if $(filter monza_rb,$(1)),--width 300 --lef $(BUILD_DIR)/rb_slice/rb_slice.lef,--width 800)
 
 .PHONY: synth-slice synth-top
 synth-slice: $(BUILD_DIR)/rb_slice/synth.v
