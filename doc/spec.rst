@@ -121,13 +121,13 @@ Slice units
    * - ``rb_diff``
      - eight row lengths, clamped at 0, and their lane prefix sums
    * - ``rb_cutter``
-     - running offset, cut selection, one chunk a cycle; holds the FIFO while a beat holds more cuts
+     - running offset, cut selection, one chunk a cycle; holds the FIFO while a beat holds more cuts. Keeps the row base and slice number for the merge intake, which are reset because a stray partial can arrive before the first header
    * - ``rb_desc_seq``
      - descriptor register, credit counter, occupancy bits, entry allocation, close operations
    * - ``rb_merge_intake``
-     - partial port register, row to bank and entry, stray check, per-bank queues
+     - partial port register, row to bank and entry, stray check, lane registers that push into the bank queues
    * - ``rb_merge_bank``
-     - ``rb_sram_128x64``, ``rb_fp32_add``, forwarding, completion, sweep after reset
+     - partial, close and merged-row queues, ``rb_sram_128x64``, ``rb_fp32_add``, forwarding, completion, sweep after reset
    * - ``rb_result_queue``
      - merged rows of the banks to the top, with credits
 
@@ -170,6 +170,35 @@ Merge loop
      - write-back register drives the macro write
 
 Two operations on one entry issued d cycles apart meet the second's read against the first's write. The issue stage holds d = 1. For d = 2, 3 and 4 the second takes the whole entry from the write-back register and the two registers behind it, the newest first, and from d = 5 on it reads the macro. A read and a write of one address at one edge are never relied on.
+
+Merge queues
+~~~~~~~~~~~~
+
+Each bank keeps three queues in flip-flops. Partials and closes wait ahead of the issue stage, and merged rows wait behind the write-back for the result queue. The space signals are registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - entries
+     - space when
+     - reason
+   * - partials
+     - 5 (``PART_DEPTH``)
+     - one slot is free
+     - the intake pushes at most one partial a bank a cycle
+   * - closes
+     - 4
+     - two slots are free
+     - a close reaches the queue one cycle after the sequencer tests the space
+   * - merged rows
+     - 4
+     - tested at issue
+     - every operation in the loop may complete a row
+
+The partial queue is sized for the run of one row. While the slice issues a descriptor a cycle, a row of m chunks returns its m partials at up to one a cycle, and its entry takes one every second cycle, so about m/2 of them are waiting when the run ends. Five slots hold the run of a row of up to nine partials, which is any row of up to eight whole chunks. The run drains in about 2m cycles, well before the next row of the same bank (row p + 4 with four banks) returns its first partial.
+
+A full partial queue costs more than its own bank's cycles. Its space signal holds the partial port for every bank, and the PE cluster's waiting partials then leave two to a beat. Two partials of one row go to one bank, so the intake takes them in two cycles, and the port falls to about one partial a cycle. Rows of four to eight chunks return 1.1 to 1.25 partials a descriptor, so once the port has refused, the PE cluster's buffering fills and descriptors wait for credits until the range ends.
 
 Latency
 -------
@@ -246,7 +275,7 @@ A slice issues at most one descriptor a cycle, so the block's peak is 8,000 desc
      - two partials a beat when they fall in different banks
      - one beat a cycle
 
-Rows of four to eight chunks therefore run at the cutter's rate. Light rows (under C nonzeros) are held by the ingress at 7.1 rows a cycle, and so give 7.1 x (rows' nonzeros / C) descriptors a cycle at most. With fewer than four banks, closes compete with partials for slots. Light split rows then run below one descriptor a cycle: rows of 15 nonzeros at C = 16 give 28 partials and 14 closes for 15 chunks, which two banks take in 21 cycles (0.71 descriptors a cycle) when no close rides with a partial.
+Rows of four to eight chunks therefore run at the cutter's rate, since each bank's partial queue holds the run of one such row (see Merge queues). Light rows (under C nonzeros) are held by the ingress at 7.1 rows a cycle, and so give 7.1 x (rows' nonzeros / C) descriptors a cycle at most. With fewer than four banks, closes compete with partials for slots. Light split rows then run below one descriptor a cycle: rows of 15 nonzeros at C = 16 give 28 partials and 14 closes for 15 chunks, which two banks take in 21 cycles (0.71 descriptors a cycle) when no close rides with a partial.
 
 The workload figure counts descriptors issued by all slices per thousand cycles after the pipeline has primed and before it flushes (VERTIPH, a visual language for streamed FPGA image processing, section 2.1.3), with rows of four to eight chunks. The limit is 7,600.
 

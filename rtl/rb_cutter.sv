@@ -20,7 +20,7 @@ module rb_cutter (
   output logic             chunk_spills,
   input  logic             chunk_accept,
 
-  output logic [31:0]      cfg_row_base,
+  output logic [15:0]      cfg_row_base,
   output logic [2:0]       cfg_slice,
   output logic             busy
 );
@@ -42,14 +42,14 @@ module rb_cutter (
   // header fields
   logic [31:0] header_pointer;
   logic [31:0] header_row;
-  logic [31:0] header_row_base;
+  logic [15:0] header_row_base;
   logic [9:0]  header_stripe;
   logic [6:0]  header_size;
   logic        header_first;
 
   assign header_pointer = in_sum[0][31:0];
   assign header_row = in_sum[1][31:0];
-  assign header_row_base = in_sum[2][31:0];
+  assign header_row_base = in_sum[2][15:0];
   assign header_stripe = in_sum[3][9:0];
   assign header_size = in_sum[3][16:10];
   assign header_first = in_sum[3][17];
@@ -158,7 +158,6 @@ module rb_cutter (
       open_first <= {5'b0, header_first};
       open_continues <= 1'b0;
       beat <= '0;
-      stripe <= header_stripe;
       stripe_row <= header_row;
     end
     else if (step) begin
@@ -184,9 +183,16 @@ module rb_cutter (
       in_stripe <= 1'b0;
   end
 
+  // a stray partial can reach the merge intake before the first header, so these are reset
   always_ff @(posedge clk) begin
-    if (take_header)
+    if (!rst_n) begin
+      stripe <= '0;
+      cfg_row_base <= '0;
+    end
+    else if (take_header) begin
+      stripe <= header_stripe;
       cfg_row_base <= header_row_base;
+    end
   end
 
   assign cfg_slice = stripe[2:0];

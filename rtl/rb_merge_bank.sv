@@ -1,4 +1,6 @@
-module rb_merge_bank (
+module rb_merge_bank #(
+  parameter int unsigned PART_DEPTH = 5
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -25,7 +27,8 @@ module rb_merge_bank (
   output logic        swept
 );
 
-  localparam int unsigned PART_DEPTH = 4;
+  localparam int unsigned PART_INDEX = $clog2(PART_DEPTH);
+  localparam int unsigned PART_COUNT = $clog2(PART_DEPTH + 1);
   localparam int unsigned CLOSE_DEPTH = 4;
   localparam int unsigned DONE_DEPTH = 4;
 
@@ -34,11 +37,11 @@ module rb_merge_bank (
   logic [31:0] part_value_slot [PART_DEPTH];
   logic [6:0]  part_entry_slot [PART_DEPTH];
   logic [3:0]  part_tag_slot [PART_DEPTH];
-  logic [1:0]  part_write;
-  logic [1:0]  part_read;
-  logic [2:0]  part_held;
-  logic        part_pop;
-  logic [2:0]  part_held_next;
+  logic [PART_INDEX-1:0] part_write;
+  logic [PART_INDEX-1:0] part_read;
+  logic [PART_COUNT-1:0] part_held;
+  logic                  part_pop;
+  logic [PART_COUNT-1:0] part_held_next;
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
@@ -49,8 +52,9 @@ module rb_merge_bank (
     end
   end
 
-  assign part_held_next = part_held + 3'(part_valid) - 3'(part_pop);
+  assign part_held_next = part_held + PART_COUNT'(part_valid) - PART_COUNT'(part_pop);
 
+  // the intake pushes at most one partial a cycle, so space needs one free slot only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_write <= '0;
@@ -58,10 +62,35 @@ module rb_merge_bank (
       part_held <= '0;
       part_space <= 1'b0;
     end else begin
-      part_write <= part_write + 2'(part_valid);
-      part_read <= part_read + 2'(part_pop);
+      if (part_valid) begin
+        part_write <= part_write == PART_INDEX'(PART_DEPTH - 1) ? '0 : part_write + 1'b1;
+      end
+      if (part_pop) begin
+        part_read <= part_read == PART_INDEX'(PART_DEPTH - 1) ? '0 : part_read + 1'b1;
+      end
       part_held <= part_held_next;
-      part_space <= part_held_next <= 3'(PART_DEPTH - 2);
+      part_space <= part_held_next != PART_COUNT'(PART_DEPTH);
+    end
+  end
+
+  // the head is selected by a loop so that no read index passes the last slot
+  logic [31:0] part_head_row;
+  logic [31:0] part_head_value;
+  logic [6:0]  part_head_entry;
+  logic [3:0]  part_head_tag;
+
+  always_comb begin
+    part_head_row = part_row_slot[0];
+    part_head_value = part_value_slot[0];
+    part_head_entry = part_entry_slot[0];
+    part_head_tag = part_tag_slot[0];
+    for (int i = 1; i < PART_DEPTH; i++) begin
+      if (part_read == PART_INDEX'(i)) begin
+        part_head_row = part_row_slot[i];
+        part_head_value = part_value_slot[i];
+        part_head_entry = part_entry_slot[i];
+        part_head_tag = part_tag_slot[i];
+      end
     end
   end
 
@@ -119,16 +148,16 @@ module rb_merge_bank (
   logic        done_room;
   logic        issue;
 
-  assign part_head = part_held != 3'd0;
+  assign part_head = part_held != '0;
   assign close_head = close_held != 3'd0;
 
   // every operation in flight may complete a row, so the done queue must hold them all
   assign done_room = 4'(issue_valid) + 4'(read_valid) + 4'(add_valid) + 4'(finish_valid && finish_complete) + 4'(done_held) < 4'(DONE_DEPTH);
 
   // a second operation on one entry waits a cycle, since the loop forwards from distance 2 on
-  assign part_waits = issue_valid && part_entry_slot[part_read] == issue_entry;
+  assign part_waits = issue_valid && part_head_entry == issue_entry;
   assign close_waits = issue_valid && close_entry_slot[close_read] == issue_entry;
-  assign rides = close_head && close_entry_slot[close_read] == part_entry_slot[part_read] && close_tag_slot[close_read] == part_tag_slot[part_read];
+  assign rides = close_head && close_entry_slot[close_read] == part_head_entry && close_tag_slot[close_read] == part_head_tag;
 
   always_comb begin
     part_pop = 1'b0;
@@ -165,10 +194,10 @@ module rb_merge_bank (
   always_ff @(posedge clk) begin
     issue_part <= part_head;
     issue_close <= close_pop;
-    issue_entry <= part_head ? part_entry_slot[part_read] : close_entry_slot[close_read];
-    issue_tag <= part_head ? part_tag_slot[part_read] : close_tag_slot[close_read];
-    issue_row <= part_head ? part_row_slot[part_read] : close_row_slot[close_read];
-    issue_value <= part_head ? part_value_slot[part_read] : 32'h80000000;
+    issue_entry <= part_head ? part_head_entry : close_entry_slot[close_read];
+    issue_tag <= part_head ? part_head_tag : close_tag_slot[close_read];
+    issue_row <= part_head ? part_head_row : close_row_slot[close_read];
+    issue_value <= part_head ? part_head_value : 32'h80000000;
     issue_addend <= close_pop ? ~close_count_slot[close_read] : 28'd0;
   end
 
@@ -403,12 +432,12 @@ module rb_merge_bank (
   assign done_row = done_row_slot[done_read];
   assign done_sum = done_sum_slot[done_read];
 
-  assign idle = swept && part_held == 3'd0 && close_held == 3'd0 && !issue_valid && !read_valid && !add_valid && !finish_valid && !write_valid && done_held == 3'd0;
+  assign idle = swept && part_held == '0 && close_held == 3'd0 && !issue_valid && !read_valid && !add_valid && !finish_valid && !write_valid && done_held == 3'd0;
 
   // invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(part_valid && part_held == 3'(PART_DEPTH)));
+      assert (!(part_valid && part_held == PART_COUNT'(PART_DEPTH)));
       assert (!(close_valid && close_held == 3'(CLOSE_DEPTH)));
       assert (!(done_push && done_held == 3'(DONE_DEPTH)));
       assert (!(part_valid && !swept));

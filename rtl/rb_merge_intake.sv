@@ -7,7 +7,7 @@ module rb_merge_intake #(
   input  logic [1:0]                 pe_part_keep,
   input  logic                       pe_part_valid,
   output logic                       pe_part_ready,
-  input  logic [31:0]                cfg_row_base,
+  input  logic [15:0]                cfg_row_base,
   input  logic [2:0]                 cfg_slice,
   input  logic [NUM_BANKS*128-1:0]   occupied,
   input  logic                       enable,
@@ -81,7 +81,7 @@ module rb_merge_intake #(
   for (genvar i = 0; i < 2; i++) begin : g_decode
     logic [15:0] position;
 
-    assign position = 16'(beat_data[64*i+32 +: 32] - cfg_row_base);
+    assign position = beat_data[64*i+32 +: 16] - cfg_row_base;
     assign decode_bank[i] = BANK_BITS'(bank_of(position, NUM_BANKS));
     assign decode_entry[i] = entry_of(position, NUM_BANKS);
     assign decode_tag[i] = tag_of(position, NUM_BANKS);

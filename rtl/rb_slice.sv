@@ -133,7 +133,7 @@ module rb_slice #(
   logic        chunk_continues;
   logic        chunk_spills;
   logic        chunk_accept;
-  logic [31:0] cfg_row_base;
+  logic [15:0] cfg_row_base;
   logic [2:0]  cfg_slice;
   logic        cutter_busy;
 
