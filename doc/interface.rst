@@ -260,7 +260,7 @@ Partials
 Merging
 -------
 
-Each slice has ``NUM_BANKS`` merge banks (4 in this design) of 128 entries. The bank, entry and check tag of row p of the range come from its position p (the slice bits p[8:6] are left out, since they are the same for every row of a slice):
+Each slice has ``NUM_BANKS`` merge banks (3 in this design) of 128 entries. The bank, entry and check tag of row p of the range come from its position p (the slice bits p[8:6] are left out, since they are the same for every row of a slice):
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ Levels
    * - slice
      - ``rb_slice``
      - ``u_slice0`` (north) to ``u_slice7`` (south)
-     - 26,000 cells and 8 SRAMs
+     - 26,000 cells and 7 SRAMs (plan: 8)
 
 Clocks, reset and modes
 -----------------------
@@ -184,7 +184,7 @@ Each bank keeps three queues in flip-flops. Partials and closes wait ahead of th
      - space when
      - reason
    * - partials
-     - 5 (``PART_DEPTH``)
+     - 8 (``PART_DEPTH``)
      - one slot is free
      - the intake pushes at most one partial a bank a cycle
    * - closes
@@ -196,7 +196,7 @@ Each bank keeps three queues in flip-flops. Partials and closes wait ahead of th
      - tested at issue
      - every operation in the loop may complete a row
 
-The partial queue is sized for the run of one row. While the slice issues a descriptor a cycle, a row of m chunks returns its m partials at up to one a cycle, and its entry takes one every second cycle, so about m/2 of them are waiting when the run ends. Five slots hold the run of a row of up to nine partials, which is any row of up to eight whole chunks. The run drains in about 2m cycles, well before the next row of the same bank (row p + 4 with four banks) returns its first partial.
+The partial queue is sized for the run of one row. While the slice issues a descriptor a cycle, a row of m chunks returns its m partials at up to one a cycle, and its entry takes one every second cycle, so about m/2 of them are waiting when the run ends. The run drains in about 2m cycles. With four banks the next row of the same bank (row p + 4) returns its first partial after about 3m cycles, so five slots carry rows of up to eight chunks at full rate. With three banks it returns after about 2m cycles, while the bank still holds up to m/2 partials of the first row and closes take their slots too, so the queue holds eight.
 
 A full partial queue costs more than its own bank's cycles. Its space signal holds the partial port for every bank, and the PE cluster's waiting partials then leave two to a beat. Two partials of one row go to one bank, so the intake takes them in two cycles, and the port falls to about one partial a cycle. Rows of four to eight chunks return 1.1 to 1.25 partials a descriptor, so once the port has refused, the PE cluster's buffering fills and descriptors wait for credits until the range ends.
 
@@ -267,7 +267,7 @@ A slice issues at most one descriptor a cycle, so the block's peak is 8,000 desc
      - a run of one row's chunks: 0.5 descriptors a cycle once the PE cluster's buffering fills
    * - bank slots
      - each chunk of a split row returns one partial to that row's bank, and each split row needs one close unless it rides with a partial
-     - four banks: at most (m + 1)/m operations a descriptor spread over four banks
+     - three banks: at most (m + 1)/m operations a descriptor spread over three banks
    * - results port
      - one record a split row, two records a beat
      - 2m descriptors a cycle for the block, so rows of fewer than four chunks are held by the port
@@ -276,6 +276,37 @@ A slice issues at most one descriptor a cycle, so the block's peak is 8,000 desc
      - one beat a cycle
 
 Rows of four to eight chunks therefore run at the cutter's rate, since each bank's partial queue holds the run of one such row (see Merge queues). Light rows (under C nonzeros) are held by the ingress at 7.1 rows a cycle, and so give 7.1 x (rows' nonzeros / C) descriptors a cycle at most. With fewer than four banks, closes compete with partials for slots. Light split rows then run below one descriptor a cycle: rows of 15 nonzeros at C = 16 give 28 partials and 14 closes for 15 chunks, which two banks take in 21 cycles (0.71 descriptors a cycle) when no close rides with a partial.
+
+Bank count
+~~~~~~~~~~
+
+The number of merge banks moves the slice's size most, and the RTL builds for two, three or four. The figures below are synthesis at SS and the bench's workload run, each bank count with the partial queue depth that its workload needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - partial queue
+     - slice cells
+     - workload, descriptors a kcycle
+   * - 2
+     - 5
+     - 24,985
+     - 7,074
+   * - 3
+     - 5
+     - 32,006
+     - 7,603 to 7,635 over six seeds
+   * - 3
+     - 8
+     - 34,600
+     - 7,979
+   * - 4
+     - 5
+     - 39,452
+     - 7,979
+
+Two banks cannot carry the workload whatever their queues, because each bank then takes every second row, and a row of m chunks keeps its entry busy for 2m cycles of the 2m in which the slice issues that row and the next. Three banks with eight-slot queues carry it at full rate with the fewest cells, so the design is built with three.
 
 The workload figure counts descriptors issued by all slices per thousand cycles after the pipeline has primed and before it flushes (VERTIPH, a visual language for streamed FPGA image processing, section 2.1.3), with rows of four to eight chunks. The limit is 7,600.
 
@@ -291,7 +322,7 @@ A slice is 296 rows (79.92 um) tall, which sets the block's height, and as wide 
 
    core area = (A\ :sub:`s` x g + A\ :sub:`m`) / 0.54
 
-The macros are four FIFO macros of 8.36 x 28.0 um and four merge macros of 8.36 x 33.6 um, 2,060 um\ :sup:`2` in all. The FIFO macros sit toward the west edge and the merge macros toward the east edge, in back-to-back pairs flush with the north and south edges, each with its pin edge facing the logic that drives it. The band across the middle stays free of macros for the 256-bit beat path and the PE paths. An 18 um strip between each macro column and the outline keeps the port registers near their pins, and keeps the row pieces there above the 14 um below which they get no tap.
+The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36 x 33.6 um, 1,779 um\ :sup:`2` in all. The FIFO macros sit toward the west edge and the merge macros toward the east edge, in back-to-back pairs flush with the north and south edges, each with its pin edge facing the logic that drives it. The band across the middle stays free of macros for the 256-bit beat path and the PE paths. An 18 um strip between each macro column and the outline keeps the port registers near their pins, and keeps the row pieces there above the 14 um below which they get no tap.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 module rb_merge_bank #(
-  parameter int unsigned PART_DEPTH = 5
+  parameter int unsigned PART_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module rb_slice #(
-  parameter int unsigned NUM_BANKS = 4
+  parameter int unsigned NUM_BANKS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
