@@ -201,21 +201,21 @@ Descriptors
    * - 63:32
      - ``first_row``
      - row number of the chunk's first row
-   * - 71:64
+   * - 70:64
      - ``nz_count``
      - nonzeros in the chunk, 0 to 64
-   * - 79:72
+   * - 77:71
      - ``row_span``
      - rows that belong to the chunk, 1 to 64
-   * - 80
+   * - 78
      - ``first_split``
      - the chunk's first row is a split row
-   * - 81
+   * - 79
      - ``last_split``
      - the chunk's last row is a split row
-   * - 95:82
-     -
-     - 0
+   * - 95:80
+     - ``sequence``
+     - descriptors sent on this port since reset, modulo 65,536, so that the PE cluster can tell that none was lost; the first is 0
 
 The stripe's first pointer is pointer 64s - 1 of the range for s > 0, and pointer 0 for stripe 0. Where a negative difference was clamped, ``nz_start`` counts the clamped lengths from that pointer. Where ``row_span`` is 1 and the row is split, both flags are set and the chunk gives one partial.
 

@@ -40,6 +40,7 @@ module rb_desc_seq #(
   // split rows of the chunk; a row alone in its chunk carries both flags when it is split
   logic                 single_row;
   logic [6:0]           span;
+  logic [15:0]          sequence_number;
   logic                 first_split;
   logic                 last_split;
   logic                 opens_last;
@@ -98,10 +99,14 @@ module rb_desc_seq #(
 
   // descriptor
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pe_desc_valid <= 1'b0;
-    else
+      sequence_number <= '0;
+    end else begin
       pe_desc_valid <= chunk_accept;
+      if (chunk_accept)
+        sequence_number <= sequence_number + 16'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -109,16 +114,12 @@ module rb_desc_seq #(
       pe_desc_data[31:0] <= chunk_nz_start;
       pe_desc_data[63:32] <= chunk_first_row;
       pe_desc_data[70:64] <= chunk_count;
-      pe_desc_data[78:72] <= span;
-      pe_desc_data[80] <= first_split;
-      pe_desc_data[81] <= last_split;
+      pe_desc_data[77:71] <= span;
+      pe_desc_data[78] <= first_split;
+      pe_desc_data[79] <= last_split;
+      pe_desc_data[95:80] <= sequence_number;
     end
   end
-
-  // count and span never exceed 64, so their top bits are tied low like the spare bits
-  assign pe_desc_data[71] = 1'b0;
-  assign pe_desc_data[79] = 1'b0;
-  assign pe_desc_data[95:82] = '0;
 
   // chunks of the open split row
   assign row_chunks_next = row_chunks + 28'd1;
