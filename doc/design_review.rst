@@ -29,7 +29,7 @@ First review
      - The header had no stripe length and the FIFO no tag bit, so a 101-pointer range waits for ever. One header register is overwritten while seven stripes queue, and a header without its own credit overflows the FIFO.
      - high
      - Headers are FIFO entries marked by a flag in flip-flops. The stripe's end and valid lanes travel with each beat. Dispatch waits for nine credits.
-     - ``ranges``: row counts 1, 63, 64, 65 and 100, one slice's PE held until seven stripes queue, FIFO overflow assertion
+     - ``stripes``: row counts 1, 63, 64, 65 and 100, one slice's PE held until seven stripes queue, FIFO overflow assertion
    * - R4
      - A 23-bit tag leaves 9 count bits, so a 625-chunk row completes after 113 partials with a wrong sum.
      - high
@@ -39,7 +39,7 @@ First review
      - An early tlast or a bad C leaves ingress and drain waiting on each other until reset.
      - medium
      - A range ends at tlast or at its count. Surplus beats are dropped. Bad C and a zero count are rejected. Each sets a sticky flag.
-     - ``ranges``: short range, long range, C of 0, 15 and 65, count 0, each followed by an exact range
+     - ``malformed``: short range, long range, C of 0, 15 and 65, count 0, tlast on the configuration beat, a packet without configuration, each followed by an exact range
    * - R6
      - A partial two cycles behind another of the same row reads the macro at the edge of the first one's write and loses it.
      - high
@@ -49,7 +49,7 @@ First review
      - FP32 add and forward mux in one cycle need 1.0 to 1.3 ns at SS.
      - high
      - Two-stage add after a registered read, forward mux ahead of the first stage.
-     - slice placement at SS with the merge paths reported; ``heavy``: one 256-chunk row with exact sums
+     - slice placement at SS with the merge paths reported (runs 001, 004); ``long``: one 256-chunk row with exact sums
    * - R8
      - A collector that grants one slice a cycle limits rows of 4.5 chunks to 4,500 descriptors a kcycle.
      - medium
@@ -58,13 +58,13 @@ First review
    * - R9
      - Closes take bank slots, so 15-nonzero rows at C = 16 run at 0.71 descriptors a cycle on two banks.
      - medium
-     - Partials first, closes in idle slots or with a partial of their row. Four banks carry the full rate.
-     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. The same stream at two banks needs a parameter override, which the bench may not make, and is not run.
+     - Partials first, closes in idle slots or with a partial of their row. The bank count is set by the workload (three banks, run 007).
+     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. Other bank counts need a parameter override, which the bench may not make, so they were run outside it (run 007).
    * - R10
      - A run of one row's chunks merges one partial every two cycles, so 160-nonzero rows at C = 16 hold a slice near 0.5 descriptors a cycle.
      - medium
      - The specification states the envelope. The workload figure uses rows of four to eight chunks.
-     - ``heavy``: heavy rows with their rate printed beside the workload figure
+     - ``long``: heavy rows with their rate printed beside the workload figure
    * - R11
      - A tree built to 110 ps reads about 75 ps at the typical corner, above sign-off's 60 ps bar, and B0 freezes it.
      - medium
@@ -104,19 +104,37 @@ Second review
      - C = 16, 1000 rows, tlast on the third pointer beat. A header sent ahead of stripe 0 says 63 rows, so the slice waits for five more beats and never drains. Holding the header until the stripe's end breaks the fixed latency.
      - high
      - The header carries no length. Each beat carries its stripe-end mark and valid lanes, kept in flip-flops beside the FIFO.
-     - ``ranges``: tlast on the third beat of a 1000-row range, then an exact range
+     - ``malformed``: tlast on the third beat of a 1000-row range, then an exact range
    * - S2
      - The last split row of range A returns its partials 100 cycles after its descriptors. FIFO credits and the results path look empty, so range B's base is applied and A's record is written into B's area.
      - high
      - Each slice reports a registered idle that covers its FIFO, pipeline, open entries, close queues, banks and result queue. A configuration waits for every slice's idle, every credit and an empty collector.
-     - ``empty``: late partials of range A with range B on another base
+     - ``spacing``: a late partial of range A with range B on another base
    * - S3
      - Empty rows after the last cut of a stripe belong to no chunk, so their results keep stale values.
      - medium
      - An empty row at a cut belongs to the next chunk. A stripe whose rows after the last cut are all empty issues a zero-count descriptor spanning them, which the PE cluster accepts.
-     - ``empty``: a stripe of only empty rows, and stripes that end in empty rows after a cut
+     - ``stripes``: a stripe of only empty rows, empty rows at a cut, and stripes that end in empty rows after a cut
    * - S4
      - m_axis_res_tlast had no meaning. A range with no split row gives no beat, and the collector cannot know its last record.
      - medium
      - One result packet a range, ended by a closing beat with tkeep 0, tlast 1 and the record count, once everything has drained. Record beats have tlast 0.
      - every run checks the closing beat of each accepted range
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - A stray partial reaches an entry that is open for a split row before that row's first update, or was queued before its row completed and reaches the freed entry. It is taken as the entry's first update and writes its own tag, so the row's own partials are then dropped as strays, the row never completes and the range does not drain until reset.
+     - low
+     - None. The flag is always set, so the fault is seen. A fix needs the tag at the entry's opening, either as an operation in the bank ahead of any partial or as a tag store of 1,536 flip-flops a slice, and only a faulty PE cluster reaches the case. The interface states the behaviour.
+     - ``reset``: strays of every other kind, each dropped and flagged

@@ -372,3 +372,15 @@ Scan and clock gating
 ---------------------
 
 Scan is full, with SDFH flip-flops (QN only, so a chain inverts at every stage), four chains a level balanced within one flip-flop, and a buffered ``scan_en`` tree. The layout swaps every DFFHQN for its SDFH twin after the floorplan and stitches the chains by location after global placement. At the top, each chain runs from ``scan_in[j]`` through the eight slices' chain j in order and then through the top's own flip-flops to ``scan_out[j]``, so that the top's segment, not the south slice, drives the port at the middle of the west edge. Clock gates are ICG cells behind ``rb_clock_gate``, with the test enable driven by ``scan_en``. The SRAM wrappers gate each macro's read and write clocks by their enables, because the macros' Liberty charges 1.345 pJ on every clock edge.
+
+Clock tree and timing
+---------------------
+
+Each slice builds its own tree from its ``clk`` pin, and the top's tree starts at the ``clk`` pin on the west edge and reaches the eight slice clock pins and the top's own registers, allowing for each slice's insertion delay from its timing view. Both levels build their trees to a transition of at most 60 ps at the typical corner (about 85 ps at SS), which is the sign-off bar on ASAP7 and also meets B0's 110 ps, because B0 freezes the tree.
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets, 10% on the macros, whose only timing view is typical, and 35 ps setup and 5 ps hold uncertainty (10 ps in B0). Cells are LVT, with SLVT on at most 25% of them.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Write data, write address and read address reach the macros straight from registers, so hold at a macro pin is the launching register's clock-to-output against the macro's hold. With the macro's 50 ps hold derated by 10%, B0's 10 ps uncertainty and about 25 ps of minimum clock-to-output for a DFFHQN at FF, the macro clock must arrive at least 55 + 10 - 25 = 40 ps before the clock of the registers that drive it. The tree therefore hangs each macro's clock gate ahead of the register leaves, for an advance of 40 to 60 ps. The same advance gives the read path 40 ps more, and costs the write path 40 ps, which its single register stage leaves room for. The advance is sized for B0 in A0, because B0 cannot change the tree.
