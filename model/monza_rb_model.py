@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 MASK32 = 0xFFFFFFFF
 QNAN = 0x7FC00000
 SLICES = 8
+NUM_BANKS = 3
 STRIPE_ROWS = 64
 CREDITS = 16
 LATENCY = 11
@@ -85,7 +86,7 @@ def merge_sum(values):
 
 # merge bank mapping
 
-def bank_entry_tag(p, banks=4):
+def bank_entry_tag(p, banks=NUM_BANKS):
     if banks == 4:
         return p & 3, (((p >> 9) & 7) << 4) | ((p >> 2) & 15), (p >> 12) & 15
     low = p & 63
@@ -121,14 +122,16 @@ class Descriptor:
     last_split: bool
     beat: int = 0
     order: int = 0
+    sequence: int = 0
 
     def word(self):
         return (self.nz_start
                 | self.first_row << 32
                 | self.nz_count << 64
-                | self.row_span << 72
-                | int(self.first_split) << 80
-                | int(self.last_split) << 81)
+                | self.row_span << 71
+                | int(self.first_split) << 78
+                | int(self.last_split) << 79
+                | self.sequence << 80)
 
     def partial_rows(self):
         rows = []
@@ -223,10 +226,11 @@ def range_packet(first_row, lengths, result_base=0, chunk_size=16, start=0):
 # the block
 
 class Model:
-    def __init__(self, banks=4):
+    def __init__(self, banks=NUM_BANKS):
         self.banks = banks
         self.flags = 0
         self.ranges = []
+        self.sequence = [0] * SLICES
 
     # a descriptor's beat is the index of its completing beat in beats, plus offset
     def run(self, beats, offset=0):
@@ -324,7 +328,9 @@ class Model:
                 first_split=split[0],
                 last_split=split[-1],
                 beat=rng.pointer_beats[rows[-1] // 8],
+                sequence=self.sequence[port],
             )
+            self.sequence[port] = (self.sequence[port] + 1) & 0xFFFF
             previous = rng.descriptors[port]
             if previous and previous[-1].beat == descriptor.beat:
                 descriptor.order = previous[-1].order + 1

@@ -211,10 +211,23 @@ def test_stripes_go_round_robin(wrong):
 
 
 @cases
+def test_descriptor_word(wrong):
+    model = m.Model()
+    beats = m.range_packet(5, [20, 20]) + m.range_packet(9, [30 if wrong else 40])
+    first, second = model.run(beats)
+    port = first.descriptors[0] + second.descriptors[0]
+    with outcome(wrong):
+        # the sequence runs on across ranges
+        assert [d.sequence for d in port] == [0, 1, 2, 3, 4, 5]
+        assert port[-1].word() == (32 | 9 << 32 | 8 << 64 | 1 << 71 | 1 << 78 | 1 << 79 | 5 << 80)
+
+
+@cases
 def test_bank_mapping(wrong):
     p = 0x1FFF ^ (1 if wrong else 0)
     with outcome(wrong):
-        assert m.bank_entry_tag(p) == (3, 0x7F, 1)
+        assert m.bank_entry_tag(p, 4) == (3, 0x7F, 1)
+        assert m.bank_entry_tag(p) == m.bank_entry_tag(p, 3)
         assert m.bank_entry_tag(p, 3) == (63 % 3, (3 << 5) | 21, 3)
         assert m.bank_entry_tag(p, 2) == (1, (3 << 5) | 31, 3)
         assert m.slice_of(p) == 7
