@@ -140,7 +140,8 @@ def check_macros(design, sizes, classes, target, failures, notes):
         for other in macros:
             if other[0] == name:
                 continue
-            if x0 < other[4] and other[2] < x1 and y0 < other[5] and other[3] < y1:
+            # abutting macros share an edge; compare on the nanometre grid, not in floats
+            if round(x0 - other[4], 3) < 0 and round(other[2] - x1, 3) < 0 and round(y0 - other[5], 3) < 0 and round(other[3] - y1, 3) < 0:
                 failures.append(f"macros {name} and {other[0]} overlap")
         for row_x, row_y, row_width in design["rows"]:
             if row_x < x1 + halo - 1e-3 and x0 - halo + 1e-3 < row_x + row_width and y0 - halo + 1e-3 < row_y + row_height and row_y < y1 + halo - 1e-3:
