@@ -70,7 +70,6 @@ module rb_desc_seq #(
   logic [4:0]           credits;
   logic [27:0]          row_chunks;
   logic [27:0]          row_chunks_next;
-  logic [BANK_BITS+6:0] open_index;
   logic                 entry_taken;
   logic                 close_blocked;
 
@@ -91,10 +90,25 @@ module rb_desc_seq #(
       credits <= credits + 5'd1;
   end
 
+  // the entry's bit and the queue's room, by comparison over the banks, so that no read
+  // passes the end with three banks
+  logic open_taken;
+  logic close_room;
+
+  always_comb begin
+    open_taken = 1'b0;
+    close_room = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (open_bank == BANK_BITS'(b))
+        open_taken = occupied[ENTRIES*b + int'(open_entry)];
+      if (close_bank == BANK_BITS'(b))
+        close_room = close_space[b];
+    end
+  end
+
   // a new split row needs its entry free, and a close needs room in its bank's queue
-  assign open_index = {open_bank, open_entry};
-  assign entry_taken = opens_last && occupied[open_index];
-  assign close_blocked = closes_first && !close_space[close_bank];
+  assign entry_taken = opens_last && open_taken;
+  assign close_blocked = closes_first && !close_room;
   assign chunk_accept = chunk_valid && credits != 5'd0 && !entry_taken && !close_blocked;
 
   // descriptor

@@ -85,7 +85,18 @@ module rb_merge_intake #(
     assign decode_bank[i] = BANK_BITS'(bank_of(position, NUM_BANKS));
     assign decode_entry[i] = entry_of(position, NUM_BANKS);
     assign decode_tag[i] = tag_of(position, NUM_BANKS);
-    assign decode_good[i] = beat_keep[i] && occupied[128 * 32'(decode_bank[i]) + 32'(decode_entry[i])] && position[8:6] == cfg_slice;
+    // the entry's bit, by comparison over the banks, so that no read passes the end with three banks
+    logic open;
+
+    always_comb begin
+      open = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (decode_bank[i] == BANK_BITS'(b))
+          open = occupied[128*b + int'(decode_entry[i])];
+      end
+    end
+
+    assign decode_good[i] = beat_keep[i] && open && position[8:6] == cfg_slice;
     assign decode_bad[i] = beat_keep[i] && !decode_good[i];
   end
 
@@ -98,9 +109,22 @@ module rb_merge_intake #(
   logic [3:0]           lane_tag [2];
   logic [1:0]           lane_push;
 
+  // space of each lane's bank, by comparison, so that no read passes the end with three banks
+  logic [1:0] lane_space;
+
+  always_comb begin
+    lane_space = '0;
+    for (int i = 0; i < 2; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (lane_bank[i] == BANK_BITS'(b))
+          lane_space[i] = part_space[b];
+      end
+    end
+  end
+
   // lane 1 follows lane 0 into the same bank one cycle later
-  assign lane_push[0] = lane_valid[0] && part_space[lane_bank[0]];
-  assign lane_push[1] = lane_valid[1] && part_space[lane_bank[1]] && !(lane_valid[0] && lane_bank[0] == lane_bank[1]);
+  assign lane_push[0] = lane_valid[0] && lane_space[0];
+  assign lane_push[1] = lane_valid[1] && lane_space[1] && !(lane_valid[0] && lane_bank[0] == lane_bank[1]);
   assign advance = (lane_push | ~lane_valid) == 2'b11;
 
   always_ff @(posedge clk) begin

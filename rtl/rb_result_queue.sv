@@ -39,25 +39,34 @@ module rb_result_queue #(
     pick = last;
     found = 1'b0;
     for (int step = 1; step <= NUM_BANKS; step++) begin
-      logic [BANK_BITS-1:0] bank;
-      bank = BANK_BITS'((int'(last) + step) % NUM_BANKS);
-      if (!found && done_valid[bank]) begin
-        pick = bank;
-        found = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (!found && done_valid[b] && (int'(last) + step) % NUM_BANKS == b) begin
+          pick = BANK_BITS'(b);
+          found = 1'b1;
+        end
       end
     end
   end
 
   assign take = found && (held != 2'(DEPTH) || send);
 
+  // picked bank's row and sum
+  logic [63:0] picked;
+
   always_comb begin
     done_ready = '0;
-    done_ready[pick] = take;
+    picked = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (pick == BANK_BITS'(b)) begin
+        done_ready[b] = take;
+        picked = {done_row[32*b +: 32], done_sum[32*b +: 32]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      slot[write_slot] <= {done_row[32*pick +: 32], done_sum[32*pick +: 32]};
+      slot[write_slot] <= picked;
     end
   end
 
