@@ -58,8 +58,8 @@ First review
    * - R9
      - Closes take bank slots, so 15-nonzero rows at C = 16 run at 0.71 descriptors a cycle on two banks.
      - medium
-     - Partials first, closes in idle slots or with a partial of their row. The bank count is set by the workload (three banks, run 007).
-     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. Other bank counts need a parameter override, which the bench may not make, so they were run outside it (run 007).
+     - Partials first, closes in idle slots or with a partial of their row. The bank count is set by the workload (three banks, run 012).
+     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. Other bank counts need a parameter override, which the bench may not make, so they were run outside it (run 012).
    * - R10
      - A run of one row's chunks merges one partial every two cycles, so 160-nonzero rows at C = 16 hold a slice near 0.5 descriptors a cycle.
      - medium
