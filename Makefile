@@ -13,9 +13,9 @@ model-test:
 vectors:
 	python3 model/monza_rb_model.py fp32-vectors tb/vectors/fp32_add.hex
 
-# testbench and mutants on the RTL, and the slice's own design description
+# testbench, coverage and mutants on the RTL, and the slice's own design description
 bench:
-	$(SIGNOFF) run signoff/monza_rb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb.bench
+	$(SIGNOFF) run signoff/monza_rb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb.bench
 
 design-slice:
 	$(SIGNOFF) run signoff/rb_slice.toml --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice.design
