@@ -15,3 +15,7 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # the netlist of a layout stage against the RTL: LEVEL STAGE
 EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
+
+# the tree builder spends skew on slack unless it is bounded, which at the top put the
+# top's registers 300 ps behind the slices' own
+PNR_ROUTE_SETTINGS = CTS_ARGS="-max_skew 25"
