@@ -53,7 +53,13 @@ endef
 # layout steps, each of which leaves its database and a DEF under build/LEVEL
 .PHONY: floorplan-slice gp-slice place-slice floorplan-top place-top ci-place
 
-floorplan-slice: synth-slice
+# the kit's merge macro with its supply bars clear of its pin edge
+merge_macro_lef = $(BUILD_DIR)/macros/fakeregfile_128x64.lef
+$(merge_macro_lef): $(PROJECT_DIR)/scripts/macro_lef.py
+	mkdir -p $(dir $@)
+	python3 $< $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
+
+floorplan-slice: synth-slice $(merge_macro_lef)
 	$(call stage_synthesis,rb_slice)
 	$(call stock_flow,rb_slice) floorplan
 	$(call layout_script,rb_slice,2_floorplan,export)
@@ -62,31 +68,107 @@ gp-slice: floorplan-slice
 	$(call stock_flow,rb_slice) $(call results,rb_slice)/3_3_place_gp.odb
 	$(call layout_script,rb_slice,3_3_place_gp,export)
 
-place-slice: gp-slice
-	$(call stock_flow,rb_slice) place
-	$(call layout_script,rb_slice,3_place,export)
-	$(call layout_script,rb_slice,3_place,report)
-	$(call picture,rb_slice,3_place)
+# the routed slice's views for the top: its abstract and its timing at three corners
+slice_views = $(addprefix $(BUILD_DIR)/rb_slice/rb_slice,.lef _ss.lib _tt.lib _ff.lib)
 
-# the slice's block views for the top, from its latest placed database
-.PHONY: abstract-slice
-abstract-slice: $(BUILD_DIR)/rb_slice/rb_slice.lef
+# floorplan and placement of a level, redone when its netlist, constraints or scripts change
+place_inputs = $(BUILD_DIR)/$(1)/synth.v $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
+	$(PROJECT_DIR)/flow/$(1)/config.mk $(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl) \
+	$(addprefix $(PROJECT_DIR)/flow/,edge_pins.tcl scan_swap.tcl scan_stitch.tcl taps.tcl export.tcl)
 
-$(BUILD_DIR)/rb_slice/rb_slice.lef $(BUILD_DIR)/rb_slice/rb_slice_ss.lib:
-	test -f $(BUILD_DIR)/rb_slice/3_place.odb || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-slice
-	for corner in SS TT FF; do CORNER_VIEW=$$corner $(call layout_script,rb_slice,3_place,abstract); done
+define place_level
+	$(call stage_synthesis,$(1))
+	$(call stock_flow,$(1)) floorplan
+	$(call layout_script,$(1),2_floorplan,export)
+	$(call stock_flow,$(1)) place
+	$(call layout_script,$(1),3_place,export)
+	$(call layout_script,$(1),3_place,report)
+	$(call picture,$(1),3_place)
+endef
+
+place-slice: $(BUILD_DIR)/rb_slice/3_place.odb
+$(BUILD_DIR)/rb_slice/3_place.odb: $(call place_inputs,rb_slice) $(merge_macro_lef)
+	$(call place_level,rb_slice)
 
 floorplan-top: abstract-slice synth-top
 	$(call stage_synthesis,monza_rb)
 	$(call stock_flow,monza_rb) floorplan
 	$(call layout_script,monza_rb,2_floorplan,export)
 
-place-top: floorplan-top
-	$(call stock_flow,monza_rb) place
-	$(call layout_script,monza_rb,3_place,export)
-	$(call layout_script,monza_rb,3_place,report)
-	$(call picture,monza_rb,3_place)
+place-top: $(BUILD_DIR)/monza_rb/3_place.odb
+$(BUILD_DIR)/monza_rb/3_place.odb: $(call place_inputs,monza_rb) $(slice_views)
+	$(call place_level,monza_rb)
 
+# clock tree, global and detailed routing and finishing run in a stock flow of their own.
+# Each stage starts from the database that the stage before left under build/LEVEL, so a
+# change reruns the flow from its own stage, and leaves its database, DEF, log and reports.
+route_results = $(BUILD_DIR)/$(1)/route/results/asap7/$(1)/base
+route_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/route.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1)/route \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 $(PNR_ROUTE_SETTINGS)
+
+# what a stage and those after it leave in the stock flow's results
+route_outputs_4_cts = 4_* 5_* 6_* route.guide
+route_outputs_5_1_grt = 5_* 6_* route.guide
+route_outputs_5_route = 5_2_* 5_3_* 5_route.* 6_*
+route_outputs_6_final = 6_*
+
+# LEVEL FROM TO TARGET: the stock flow's TARGET on the database FROM, saved as TO
+define route_stage
+	mkdir -p $(call route_results,$(1))
+	cd $(call route_results,$(1)) && rm -f $(route_outputs_$(3))
+	rm -f $(BUILD_DIR)/$(1)/route/logs/asap7/$(1)/base/6_report.log
+	cp -p $(BUILD_DIR)/$(1)/$(2).odb $(BUILD_DIR)/$(1)/$(2).sdc $(call route_results,$(1))/
+	$(call route_flow,$(1)) -o $(call route_results,$(1))/$(2).odb -o $(call route_results,$(1))/$(2).sdc $(4) \
+		> $(BUILD_DIR)/$(1)/$(3).log 2>&1 || (tail -30 $(BUILD_DIR)/$(1)/$(3).log; false)
+	RESULTS=$(call route_results,$(1)) $(call layout_script,$(1),$(3),export)
+	$(call layout_script,$(1),$(3),report)
+endef
+
+route_inputs = $(PROJECT_DIR)/flow/$(1)/route.mk $(PROJECT_DIR)/flow/backend.mk $(PROJECT_DIR)/tools/tools.mk \
+	$(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl post_route.tcl port_margin.tcl parasitics.tcl export.tcl report.tcl)
+
+.PHONY: cts-slice grt-slice route-slice final-slice abstract-slice
+cts-slice: $(BUILD_DIR)/rb_slice/4_cts.odb
+grt-slice: $(BUILD_DIR)/rb_slice/5_1_grt.odb
+route-slice: $(BUILD_DIR)/rb_slice/5_route.odb
+final-slice: $(BUILD_DIR)/rb_slice/6_final.odb
+abstract-slice: $(slice_views)
+
+.PHONY: cts-top grt-top route-top final-top abstract-top
+cts-top: $(BUILD_DIR)/monza_rb/4_cts.odb
+grt-top: $(BUILD_DIR)/monza_rb/5_1_grt.odb
+route-top: $(BUILD_DIR)/monza_rb/5_route.odb
+final-top: $(BUILD_DIR)/monza_rb/6_final.odb
+abstract-top: $(addprefix $(BUILD_DIR)/monza_rb/monza_rb,.lef _ss.lib _tt.lib _ff.lib)
+
+$(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/3_place.odb $$(call route_inputs,$$*)
+	$(call route_stage,$*,3_place,4_cts,cts)
+
+$(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/4_cts.odb
+	$(call route_stage,$*,4_cts,5_1_grt,grt)
+
+$(BUILD_DIR)/%/5_route.odb: $(BUILD_DIR)/%/5_1_grt.odb
+	$(call route_stage,$*,5_1_grt,5_route,route)
+
+# the routed and filled database, its GDS and its reports at the other corners
+$(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/5_route.odb
+	$(call route_stage,$*,5_route,6_final,finish)
+	cp $(BUILD_DIR)/$*/6_final.def $(BUILD_DIR)/$*/final.def
+	cp $(BUILD_DIR)/$*/6_final.gds $(BUILD_DIR)/$*/final.gds
+	for corner in FF TT; do CORNER_VIEW=$$corner $(call layout_script,$*,6_final,report); done
+	$(call picture,$*,6_final)
+
+# each view in a session of its own, so that no corner takes another's delays
+$(BUILD_DIR)/%.lef $(BUILD_DIR)/%_ss.lib $(BUILD_DIR)/%_tt.lib $(BUILD_DIR)/%_ff.lib &: \
+		$$(dir $(BUILD_DIR)/$$*)6_final.odb $(PROJECT_DIR)/flow/abstract.tcl
+	for corner in SS TT FF; do \
+		CORNER_VIEW=$$corner $(call layout_script,$(notdir $*),6_final,abstract) > $(BUILD_DIR)/$*_$$corner.log 2>&1 \
+			|| (tail -20 $(BUILD_DIR)/$*_$$corner.log; false); \
+	done
 # the slice through global placement, held to its constraints, macros, supplies and floorplan
 ci-place: gp-slice
 	set -e; for mode in layout func shift; do \

@@ -22,8 +22,10 @@ sdc = ["constraints/monza_rb.sdc"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# the kit's LEF with its supply bars held clear of the pin edge (scripts/macro_lef.py)
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]

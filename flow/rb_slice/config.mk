@@ -9,8 +9,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rb_slice.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
+# the merge macro's LEF with its supply bars clear of its pin edge (scripts/macro_lef.py)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(BUILD_DIR)/macros/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*

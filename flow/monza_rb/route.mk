@@ -1,0 +1,10 @@
+include $(PROJECT_DIR)/flow/monza_rb/config.mk
+
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/monza_rb.sdc
+export ADDITIONAL_FAST_LIBS = $(BUILD_DIR)/rb_slice/rb_slice_ff.lib
+
+# the slices' own layout goes into the GDS, and their SRAMs have none
+export ADDITIONAL_GDS = $(BUILD_DIR)/rb_slice/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+include $(PROJECT_DIR)/flow/backend.mk

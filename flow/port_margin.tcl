@@ -1,0 +1,11 @@
+# ports that the level above wires straight to its own pins, with no buffer of its own,
+# keep HOLD_MARGIN_PS of hold in hand. The level above times them from its own mean clock
+# arrival, which stands apart from this level's by the skew of its tree.
+set outside [at_mean_arrival clk]
+set margin [expr {-$::env(HOLD_MARGIN_PS)}]
+if {[info exists ::env(HOLD_MARGIN_INPUTS)]} {
+    set_input_delay {*}$outside -min $margin [get_ports $::env(HOLD_MARGIN_INPUTS)]
+}
+if {[info exists ::env(HOLD_MARGIN_OUTPUTS)]} {
+    set_output_delay {*}$outside -min $margin [get_ports $::env(HOLD_MARGIN_OUTPUTS)]
+}

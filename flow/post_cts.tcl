@@ -1,0 +1,30 @@
+if {[llength $::sram_clock_pins]} {
+    unset_clock_latency $::sram_clock_pins
+}
+
+# the builder buffers each SRAM clock gate to its own slew aim, which the gate meets alone
+# at the macro's pin, so those buffers only delay the macro clocks
+set extra {}
+foreach gate $::sram_gates {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ![$master isBlock] && [string match BUF* [$master getName]]} {
+            lappend extra [$load getInst]
+        }
+    }
+}
+if {[llength $extra]} {
+    remove_buffers [lmap inst $extra {$inst getName}]
+}
+puts "sram clocks: [llength $extra] buffers behind the gates taken out"
+
+# port budgets count from the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+if {[info exists ::env(HOLD_MARGIN_PS)]} {
+    source $::env(PROJECT_DIR)/flow/port_margin.tcl
+}
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

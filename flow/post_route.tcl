@@ -1,0 +1,18 @@
+# hold and setup once more on the extracted wires, with the port budgets counted from the
+# routed tree. The estimates before routing put the clock later than extraction does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+if {[info exists ::env(HOLD_MARGIN_PS)]} {
+    source $::env(PROJECT_DIR)/flow/port_margin.tcl
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
