@@ -1,23 +1,29 @@
-# test controls
+# test controls. Only the top has test_mode, which bypasses its reset synchronizer; a
+# slice's reset register is an ordinary scan flip-flop and needs no bypass.
+set test_mode_port [get_ports -quiet test_mode]
 if {$mode eq "shift"} {
     # scan muxes select scan_in in shift mode
     set_case_analysis 1 [get_ports scan_en]
     # the synchronizer bypass makes rst_n a plain synchronous input in shift mode
-    set_case_analysis 1 [get_ports test_mode]
+    if {[llength $test_mode_port]} {
+        set_case_analysis 1 $test_mode_port
+    }
 } elseif {$mode eq "func"} {
     # scan muxes select the functional data in func mode
     set_case_analysis 0 [get_ports scan_en]
     # rst_n passes through the reset synchronizer in func mode
-    set_case_analysis 0 [get_ports test_mode]
-} else {
+    if {[llength $test_mode_port]} {
+        set_case_analysis 0 $test_mode_port
+    }
+} elseif {[llength $test_mode_port]} {
     # the layout mode is func with scan_en free, so that its tree and the shift paths are timed
-    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 $test_mode_port
 }
 
 # scan ports, on the west edge
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set scan_inputs [concat [get_ports {scan_en scan_in*}] $test_mode_port]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $west_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -25,7 +25,7 @@ Levels
 Clocks, reset and modes
 -----------------------
 
-There is one clock, ``clk``, and one reset, ``rst_n``. The top synchronizes ``rst_n`` in two stages in ``rb_reset_sync``, which ``test_mode`` bypasses, and sends a registered synchronous reset to each slice. Each slice registers its ``rst_n`` pin once more. All other flip-flops have a synchronous reset or none, because ASAP7's scan flip-flops have no asynchronous reset.
+There is one clock, ``clk``, and one reset, ``rst_n``. The top synchronizes ``rst_n`` in two stages in ``rb_reset_sync``, which ``test_mode`` bypasses, and sends a registered synchronous reset to each slice. Each slice registers its ``rst_n`` pin once more. The slice has no ``test_mode`` pin: its reset register is an ordinary scan flip-flop, controlled through its chain in test. All other flip-flops have a synchronous reset or none, because ASAP7's scan flip-flops have no asynchronous reset.
 
 .. list-table::
    :header-rows: 1

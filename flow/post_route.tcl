@@ -11,6 +11,7 @@ if {[info exists ::env(HOLD_MARGIN_PS)]} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+set ::env(HOLD_SLACK_MARGIN) 0
 global_route -start_incremental
 repair_timing_helper
 detailed_placement

@@ -4,9 +4,8 @@ module rb_slice #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  // scan chains are stitched in the layout, so these two have no load in the RTL
+  // scan chains are stitched in the layout, so scan_in has no load in the RTL
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out,

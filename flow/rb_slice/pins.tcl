@@ -13,7 +13,7 @@ set upper_beat [lrange [ports_matching sp_data*] 0 127]
 set lower_beat [lrange [ports_matching sp_data*] 128 end]
 set middle {}
 foreach pattern {sp_valid sp_header sp_end sp_lanes* sp_credit res_credit res_valid
-                 clk rst_n scan_en test_mode scan_in* scan_out* status_idle status_stray res_data*} {
+                 clk rst_n scan_en scan_in* scan_out* status_idle status_stray res_data*} {
     lappend middle {*}[ports_matching $pattern]
 }
 set west [concat $upper_beat $middle $lower_beat]
