@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH) $(PROJECT_DIR)/tools/synth.tcl
 PNR_EXE ?= $(shell command -v $(PNR))
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# a simulation with the cells' timing off: TOP FILE_LIST LOG [ARGS..]
+SIM_RUN = $(PROJECT_DIR)/tools/simulate.sh
+
 # the netlist of a layout stage against the RTL: LEVEL STAGE
 EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 
