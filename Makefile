@@ -3,8 +3,10 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/scan_sim.mk
 
-.PHONY: ci model-test bench design-slice early-slice early-top vectors
+.PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
+.PHONY: signoff signoff-slice signoff-top figures-slice figures-top
 
 # reference model
 model-test:
@@ -27,5 +29,33 @@ early-slice: gp-slice
 early-top: synth-top
 	$(SIGNOFF) run signoff/monza_rb.toml --early $(BUILD_DIR)/monza_rb/synth.v -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb.early
 
+# the project's own layout checks, each on an input that must fail
+check-bad-inputs:
+	mkdir -p $(BUILD_DIR)
+	! python3 scripts/check_floorplan.py rb_slice tests/cases/check_floorplan_bad.def > $(BUILD_DIR)/check_floorplan_bad.log
+	grep -q "rb_slice fails" $(BUILD_DIR)/check_floorplan_bad.log
+	! python3 scripts/check_figures.py rb_slice tests/cases/figures_bad > $(BUILD_DIR)/check_figures_bad.log
+	grep -q "rb_slice fails" $(BUILD_DIR)/check_figures_bad.log
+
 # what every landing runs
-ci: model-test bench design-slice ci-place equiv-slice early-slice early-top
+ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
+
+# routed figures that sign-off does not judge
+figures-slice: final-slice
+	python3 scripts/check_figures.py rb_slice $(BUILD_DIR)
+
+figures-top: final-top
+	python3 scripts/check_figures.py monza_rb $(BUILD_DIR)
+
+# whole sign-off of each level, one at a time, since one run can take 36 GB
+signoff-slice: final-slice abstract-slice
+	$(SIGNOFF) run signoff/rb_slice.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice
+
+signoff-top: final-top signoff-slice
+	$(SIGNOFF) run signoff/monza_rb.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb
+
+# the scan shift runs on the routed netlist
+scan-sim-slice: | final-slice
+
+# every level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: signoff-slice figures-slice scan-sim-slice signoff-top figures-top
