@@ -434,9 +434,19 @@ module rb_merge_bank #(
 
   assign idle = swept && part_held == '0 && close_held == 3'd0 && !issue_valid && !read_valid && !add_valid && !finish_valid && !write_valid && done_held == 3'd0;
 
-  // invariants
+  // invariants, from the first reset on. The slice's reset pin comes from a register of
+  // the top, which can power up high, so rst_n alone does not show that reset has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(part_valid && part_held == PART_COUNT'(PART_DEPTH)));
       assert (!(close_valid && close_held == 3'(CLOSE_DEPTH)));
       assert (!(done_push && done_held == 3'(DONE_DEPTH)));
@@ -445,5 +455,6 @@ module rb_merge_bank #(
       assert (!(read_valid && add_valid && read_entry == add_entry));
     end
   end
+`endif
 
 endmodule

@@ -165,11 +165,21 @@ module rb_merge_intake #(
   assign idle = !beat_valid && !spare_valid && lane_valid == 2'b00;
 
   // invariants
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && spare_valid));
       assert (!(lane_push[0] && lane_push[1] && lane_bank[0] == lane_bank[1]));
     end
   end
+`endif
 
 endmodule

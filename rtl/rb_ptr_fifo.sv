@@ -62,11 +62,21 @@ module rb_ptr_fifo (
       read_valid <= 1'b0;
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid)
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && write_valid)
       assert (fill != 7'(FIFO_DEPTH))
         else $error("pointer fifo overflow");
   end
+`endif
 
   // beat, 64 bits to a macro
   for (genvar m = 0; m < 4; m++) begin : g_macro

@@ -104,10 +104,20 @@ module rb_result_queue #(
   assign idle = held == 2'd0 && !res_valid;
 
   // invariants
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(credit_in && credits == 3'(RES_CREDITS) && !send));
     end
   end
+`endif
 
 endmodule
