@@ -1,5 +1,5 @@
-009 to 011: SRAM clocks ahead of the registers
-==============================================
+009 and 010: SRAM clocks ahead of the registers
+===============================================
 
 Each SRAM clock pin is driven by its own clock gate (``rb_clock_gate`` in the wrappers),
 and the macros ask 50 ps of hold at every corner. Their write data, addresses and
@@ -51,18 +51,15 @@ edge at TT. A larger latency (100 ps) built the same tree.
      - not measured (50 ps between registers at FF)
      - 5,097 (5.7% of cell area)
    * - 010
-     - ICGx8DC, two levels up, at the pins
-     - +8.7 ps
-     - 168, 256, 209 ps
-     - 3,145 (4.1%)
-   * - 011
      - ICGx8DC, built into the tree with 60 ps of lead, buffers behind them removed
      - +7.0 ps
      - 169, 232, 221 ps
      - 1,507 (2.1%)
 
-Runs 008 and 009 had four merge banks, runs 010 and 011 the three of the revised RTL, so
-only the last two compare cell for cell. In run 011 the worst macro input is
+Runs 008 and 009 had four merge banks, run 010 the three of the revised RTL. On that RTL
+the gates hung two levels up at their pins gave +8.7 ps, but the branches to them put
+the port registers of ``u_in`` 46 ps behind the mean at SS and took 3,145 hold buffers
+(4.1%). In run 010 the worst macro input is
 ``u_fifo.g_macro[2]`` ``wdata_in[57]`` from ``u_in.beat_data[185]``::
 
      82.24 ^ clkbuf_leaf_0_clk/Y (BUFx16f_ASAP7_75t_L)

@@ -6,3 +6,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,monza_rb,place,-0.009,-0.012,0.014,0.0984,,3728.6,slice view of 004; top scan segment ahead of u_slice0
 006,monza_rb,place,0.071,0.000,0.014,0.0983,,3722.6,top scan segment after u_slice7
 012,rb_slice,synthesis,,,,,,5060.2,bank count set to 3 with eight-slot partial queues: 35,005 cells; workload 7,979
+007,rb_slice,route,,,,0,1444,,four banks; detailed route stopped on M4 spacing at the merge macros' supply bars
+008,rb_slice,route,0.079,0.000,0.0075,0,0,,four banks; merge macro LEF with bars clear of the pin edge; hold at FF
+011,rb_slice,final,0.0927,0.000,0.0212,0,0,6299.2,three banks; SRAM gates at their pins four levels from the root; 53.0% utilization
+011,monza_rb,final,0.1627,0.000,0.0207,0,0,4149.2,slice views of 011; tree skew bounded at 25 ps
+013,rb_slice,final,0.0716,0.000,0.0090,0,0,6318.0,slice without test_mode; sign-off setup +83.7 ps and hold +8.6 ps; IR 0.81% against 0.75%
+013,monza_rb,final,0.1661,0.000,0.0019,0,0,4090.4,slice views of 013; hold at FF +1.9 ps; sign-off fails shift hold on rst_n
