@@ -33,8 +33,9 @@ set_input_delay {*}$outside -min 0 $pe_inputs
 set_output_delay {*}$outside -max $pe_budget $pe_outputs
 set_output_delay {*}$outside -min 0 $pe_outputs
 
-# reset
-if {$mode eq "shift"} {
+# reset. The layout mode times rst_n as shift does, because the synchronizer bypass makes it
+# a synchronous input in shift, and only the layout mode's hold repair can add its delay.
+if {$mode ne "func"} {
     set_input_delay {*}$outside -max $west_budget [get_ports rst_n]
     set_input_delay {*}$outside -min 0 [get_ports rst_n]
 } else {

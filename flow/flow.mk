@@ -28,11 +28,14 @@ picture = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/picture.py $(BUILD_DIR)/$(1)/$(2)
 synth-slice: $(BUILD_DIR)/rb_slice/synth.v
 synth-top: $(BUILD_DIR)/monza_rb/synth.v
 
+# a level's constraints and the files that they source
+constraints = $(addprefix $(PROJECT_DIR)/constraints/,$(1).sdc clock.sdc scan.sdc)
+
 # the RTL of a level is the file list of its design description
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json)
 
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/synth.v: $$(addprefix $(PROJECT_DIR)/,$$(call rtl_files,$$*)) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/synth.tcl
+$(BUILD_DIR)/%/synth.v: $$(addprefix $(PROJECT_DIR)/,$$(call rtl_files,$$*)) $$(call constraints,$$*) $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(BUILD_DIR)/$*
 	cd $(PROJECT_DIR) && THREADS=$(THREADS) $(SYNTH_RUN) $* $(BUILD_DIR)/$* $(call rtl_files,$*) > $(BUILD_DIR)/$*/synth.log 2>&1 \
 		|| (tail -20 $(BUILD_DIR)/$*/synth.log; false)
@@ -72,7 +75,7 @@ gp-slice: floorplan-slice
 slice_views = $(addprefix $(BUILD_DIR)/rb_slice/rb_slice,.lef _ss.lib _tt.lib _ff.lib)
 
 # floorplan and placement of a level, redone when its netlist, constraints or scripts change
-place_inputs = $(BUILD_DIR)/$(1)/synth.v $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
+place_inputs = $(BUILD_DIR)/$(1)/synth.v $(call constraints,$(1)) \
 	$(PROJECT_DIR)/flow/$(1)/config.mk $(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl) \
 	$(addprefix $(PROJECT_DIR)/flow/,edge_pins.tcl scan_swap.tcl scan_stitch.tcl taps.tcl export.tcl)
 
