@@ -6,7 +6,7 @@ include flow/flow.mk
 include flow/scan_sim.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
-.PHONY: signoff signoff-slice signoff-top figures-slice figures-top
+.PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
 
 # reference model
 model-test:
@@ -36,6 +36,8 @@ check-bad-inputs:
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_floorplan_bad.log
 	! python3 scripts/check_figures.py rb_slice tests/cases/figures_bad > $(BUILD_DIR)/check_figures_bad.log
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_figures_bad.log
+	! python3 scripts/bump_sources.py tests/cases/bump_sources_bad.def $(BUMP_MAP) > $(BUILD_DIR)/bump_sources_bad.log
+	grep -q "no M9 strap under the VSS bump" $(BUILD_DIR)/bump_sources_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
@@ -47,11 +49,30 @@ figures-slice: final-slice
 figures-top: final-top
 	python3 scripts/check_figures.py monza_rb $(BUILD_DIR)
 
+# the top's IR-drop sources: the bump map of the integration notes on the routed M9 straps
+BUMP_MAP = --pitch 45 --origin 22.5 22.5 --pad 20
+bumps: final-top
+	python3 scripts/bump_sources.py $(BUILD_DIR)/monza_rb/final.def $(BUMP_MAP) --output signoff/monza_rb.bumps.toml
+	git diff --exit-code signoff/monza_rb.bumps.toml
+
+# views of both levels for the chip
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff: final-slice abstract-slice final-top abstract-top
+	mkdir -p $(HANDOFF_DIR)
+	for level in rb_slice monza_rb; do \
+		cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
+		cp $(BUILD_DIR)/$$level/6_final.v $(HANDOFF_DIR)/$$level.v; \
+		cp $(BUILD_DIR)/$$level/6_final.spef $(HANDOFF_DIR)/$$level.spef; \
+		cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$${level}_*.lib $(HANDOFF_DIR)/; \
+		cp constraints/$$level.sdc $(HANDOFF_DIR)/; \
+	done
+	cp constraints/clock.sdc constraints/scan.sdc $(HANDOFF_DIR)/
+
 # whole sign-off of each level, one at a time, since one run can take 36 GB
 signoff-slice: final-slice abstract-slice
 	$(SIGNOFF) run signoff/rb_slice.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice
 
-signoff-top: final-top signoff-slice
+signoff-top: final-top signoff-slice bumps
 	$(SIGNOFF) run signoff/monza_rb.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb
 
 # the scan shift runs on the routed netlist

@@ -1,4 +1,4 @@
-include = "signoff/monza_rb.limits.toml"
+include = ["signoff/monza_rb.limits.toml", "signoff/monza_rb.bumps.toml"]
 name = "monza_rb-$variant"
 design = "designs/monza_rb.json"
 
