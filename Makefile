@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include flow/scan_sim.mk
+include flow/reset_sim.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -75,8 +76,9 @@ signoff-slice: final-slice abstract-slice
 signoff-top: final-top signoff-slice bumps
 	$(SIGNOFF) run signoff/monza_rb.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb
 
-# the scan shift runs on the routed netlist
-scan-sim-slice: | final-slice
+# the scan shift and four-state reset runs take the routed netlists
+scan-sim-slice reset-x-slice: | final-slice
+reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad: | final-slice final-top
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: signoff-slice figures-slice scan-sim-slice signoff-top figures-top
+signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad

@@ -2,85 +2,145 @@ import argparse
 import re
 import sys
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[sS]?[bBhHdDoO][\w]+|\d+|[.(),;{}]")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d*'[sS]?[bBhHdDoO][\w]+|\d+|[.(),;{}=]")
+PORT = re.compile(r"\b(input|output|inout)\b\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?([^;]*);")
 SCAN_FLOP = re.compile(r"SDF[HL]x")
 BUFFER = re.compile(r"(BUFx|HBx)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
-KEYWORDS = {"input", "output", "inout", "wire", "assign", "module", "endmodule", "supply0", "supply1"}
+KEYWORDS = {"input", "output", "inout", "wire", "module", "endmodule", "supply0", "supply1"}
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = re.sub(r"//[^\n]*", "", handle.read())
+        name = re.search(r"\bmodule\s+(\S+?)\s*[(;]", text)
+        if not name:
+            raise ValueError(f"{path}: no module")
+        if len(re.findall(r"\bmodule\s", text)) != 1:
+            raise ValueError(f"{path}: one module expected")
+        self.name = name.group(1)
+        # port: (direction, width), width None for a scalar
+        self.ports = {}
+        for match in PORT.finditer(text):
+            width = None if match.group(2) is None else abs(int(match.group(2)) - int(match.group(3))) + 1
+            for port in match.group(4).split(","):
+                self.ports[port.strip()] = (match.group(1), width)
+        # instance: (master, {pin: net}), and nets joined by an assign
+        self.instances = {}
+        self.aliases = {}
+        statement = []
+        for token in TOKEN.findall(text):
+            if token != ";":
+                statement.append(token)
+                continue
+            if statement and statement[0] == "assign":
+                if len(statement) != 4 or statement[2] != "=":
+                    raise ValueError(f"{path}: unexpected assign {' '.join(statement)}")
+                self.aliases[net_name(statement[1])] = net_name(statement[3])
+            elif len(statement) >= 3 and statement[0] not in KEYWORDS and statement[2] == "(":
+                self.instances[statement[1]] = (statement[0], parse_pins(statement[3:]))
+            statement = []
 
 
 def net_name(token):
     if token.startswith("\\"):
         return token
-    return re.sub(r"\s+", "", token)
-
-
-def read_instances(path):
-    # instance: (master, {pin: net})
-    with open(path) as handle:
-        text = re.sub(r"//[^\n]*", "", handle.read())
-    tokens = TOKEN.findall(text)
-    instances = {}
-    statement = []
-    for token in tokens:
-        if token != ";":
-            statement.append(token)
-            continue
-        if len(statement) >= 3 and statement[0] not in KEYWORDS and statement[2] == "(":
-            master, name = statement[0], statement[1]
-            body = statement[3:]
-            instances[name] = (master, parse_pins(body))
-        statement = []
-    return instances
+    name = re.sub(r"\s+", "", token)
+    if ":" in name:
+        raise ValueError(f"part select {name} is not read")
+    return name
 
 
 def parse_pins(body):
+    # a concatenation is split into bits, the first element being the highest
     pins = {}
     index = 0
     while index < len(body):
-        if body[index] == "." and index + 1 < len(body):
-            pin = body[index + 1]
-            if body[index + 2] != "(":
-                raise ValueError(f"unexpected pin syntax near .{pin}")
-            if body[index + 3] == ")":
-                pins[pin] = None
-                index += 4
-            else:
-                pins[pin] = net_name(body[index + 3])
-                index += 5
-        else:
+        if body[index] != ".":
             index += 1
+            continue
+        pin = body[index + 1]
+        if body[index + 2] != "(":
+            raise ValueError(f"unexpected pin syntax near .{pin}")
+        end = body.index(")", index + 3)
+        inside = body[index + 3:end]
+        if not inside:
+            pins[pin] = None
+        elif len(inside) == 1:
+            pins[pin] = net_name(inside[0])
+        elif inside[0] == "{" and inside[-1] == "}":
+            bits = [net_name(token) for token in inside[1:-1] if token != ","]
+            if len(bits) != (len(inside) - 1) // 2:
+                raise ValueError(f"unexpected concatenation on .{pin}")
+            for bit, net in enumerate(reversed(bits)):
+                pins[f"{pin}[{bit}]"] = net
+        else:
+            raise ValueError(f"unexpected connection of .{pin}: {' '.join(inside)}")
+        index = end + 1
     return pins
 
 
-def driver_map(instances):
-    drivers = {}
-    for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
-            if net is None:
+def expand_buses(netlist, blocks):
+    # a whole bus on a block's bus pin, such as .scan_in(scan_link)
+    for name, (master, pins) in netlist.instances.items():
+        if master not in blocks:
+            continue
+        for pin, net in list(pins.items()):
+            width = blocks[master].ports.get(pin, (None, None))[1]
+            if width is None or net is None:
                 continue
-            if pin in OUTPUTS or pin.startswith("rdata"):
+            if "[" in net or net.startswith("\\"):
+                raise ValueError(f"{name}: bus pin {pin} on the single net {net}")
+            del pins[pin]
+            for bit in range(width):
+                pins[f"{pin}[{bit}]"] = f"{net}[{bit}]"
+
+
+def is_output(master, pin, blocks):
+    if master in blocks:
+        return blocks[master].ports.get(pin.split("[")[0], ("input",))[0] == "output"
+    return pin in OUTPUTS or pin.startswith("rdata")
+
+
+def driver_map(netlist, blocks):
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net is not None and is_output(master, pin, blocks):
                 drivers[net] = (name, pin)
     return drivers
 
 
-def trace(instances, drivers, chain):
+def trace(netlist, drivers, chain, segments):
     # backwards, since every net has one driver but a buffer may feed many loads
     net = f"scan_out[{chain}]"
     start = f"scan_in[{chain}]"
     flops = []
     inverters = 0
+    crossed = []
     seen = set()
     while net != start:
         if net in seen:
             raise ValueError(f"chain {chain} loops at net {net}")
         seen.add(net)
+        if net in netlist.aliases:
+            net = netlist.aliases[net]
+            continue
         if net not in drivers:
             raise ValueError(f"chain {chain} has no driver for net {net}")
         name, pin = drivers[net]
-        master, pins = instances[name]
-        if SCAN_FLOP.match(master) and pin == "QN":
+        master, pins = netlist.instances[name]
+        block_pin = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+        if master in segments and block_pin:
+            inner = int(block_pin.group(1))
+            inner_flops, inner_inverters = segments[master][inner]
+            flops += [f"{name}/{flop}" for flop in reversed(inner_flops)]
+            inverters += inner_inverters
+            crossed.append((name, inner))
+            net = pins.get(f"scan_in[{inner}]")
+        elif SCAN_FLOP.match(master) and pin == "QN":
             flops.append(name)
             inverters += 1
             net = pins.get("SI")
@@ -94,51 +154,99 @@ def trace(instances, drivers, chain):
         if net is None:
             raise ValueError(f"chain {chain}: {name} has no scan input")
     flops.reverse()
-    return flops, inverters
+    crossed.reverse()
+    return flops, inverters, crossed
+
+
+def trace_all(netlist, chains, blocks, segments):
+    # every chain of one netlist, or None after printing its faults
+    drivers = driver_map(netlist, blocks)
+    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    block_chains = {(name, chain) for name, (master, _) in netlist.instances.items()
+                    if master in blocks for chain in range(chains)}
+
+    failed = False
+    results = []
+    chained = set()
+    crossings = []
+    for chain in range(chains):
+        try:
+            flops, inverters, crossed = trace(netlist, drivers, chain, segments)
+        except ValueError as error:
+            print(f"error: {netlist.name}: {error}", file=sys.stderr)
+            failed = True
+            continue
+        if not flops:
+            print(f"error: {netlist.name}: chain {chain} holds no scan flip-flop", file=sys.stderr)
+            failed = True
+        own = [flop for flop in flops if "/" not in flop]
+        twice = chained.intersection(own)
+        if twice:
+            print(f"error: {netlist.name}: chain {chain} shares {len(twice)} flip-flops with another chain",
+                  file=sys.stderr)
+            failed = True
+        chained.update(own)
+        crossings += crossed
+        results.append((chain, flops, inverters, crossed))
+
+    unchained = scan_flops - chained
+    if unchained:
+        print(f"error: {netlist.name}: {len(unchained)} of {len(scan_flops)} scan flip-flops are on no chain, "
+              f"such as {sorted(unchained)[0]}", file=sys.stderr)
+        failed = True
+    if len(crossings) != len(set(crossings)) or set(crossings) != block_chains:
+        missed = sorted(block_chains - set(crossings))
+        print(f"error: {netlist.name}: block chains crossed {len(crossings)} times, {len(set(crossings))} "
+              f"of {len(block_chains)} once or more, such as {missed[:1]} missed", file=sys.stderr)
+        failed = True
+    return None if failed else results
 
 
 def main():
-    parser = argparse.ArgumentParser(description="trace the scan chains of a flat netlist")
+    parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a hardened block whose chains the netlist's own pass through")
     parser.add_argument("--plusargs", help="write +lengthN and +invertN lines here")
     parser.add_argument("--list", help="write 'chain position instance' lines here")
     args = parser.parse_args()
 
-    instances = read_instances(args.netlist)
-    drivers = driver_map(instances)
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    try:
+        blocks = {}
+        for path in args.block:
+            block = Netlist(path)
+            blocks[block.name] = block
+        netlist = Netlist(args.netlist)
+        expand_buses(netlist, blocks)
+    except ValueError as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
 
-    failed = False
-    chained = set()
+    # each block's own chains, scan_in[k] to scan_out[k]
+    segments = {}
+    for name, block in blocks.items():
+        if not any(master == name for master, _ in netlist.instances.values()):
+            print(f"error: {args.netlist} holds no instance of {name}", file=sys.stderr)
+            return 1
+        results = trace_all(block, args.chains, {}, {})
+        if results is None:
+            return 1
+        segments[name] = {chain: (flops, inverters) for chain, flops, inverters, _ in results}
+        for chain, flops, inverters, _ in results:
+            print(f"{name} chain {chain}: {len(flops)} flip-flops, {inverters} inversions")
+
+    results = trace_all(netlist, args.chains, blocks, segments)
+    if results is None:
+        return 1
+
     lines = []
     rows = []
-    for chain in range(args.chains):
-        try:
-            flops, inverters = trace(instances, drivers, chain)
-        except ValueError as error:
-            print(f"error: {error}", file=sys.stderr)
-            failed = True
-            continue
-        if not flops:
-            print(f"error: chain {chain} holds no scan flip-flop", file=sys.stderr)
-            failed = True
-        twice = chained.intersection(flops)
-        if twice:
-            print(f"error: chain {chain} shares {len(twice)} flip-flops with another chain", file=sys.stderr)
-            failed = True
-        chained.update(flops)
-        print(f"chain {chain}: {len(flops)} flip-flops, {inverters} inversions")
+    for chain, flops, inverters, crossed in results:
+        through = f", through {len(crossed)} blocks" if crossed else ""
+        print(f"chain {chain}: {len(flops)} flip-flops, {inverters} inversions{through}")
         lines += [f"+length{chain}={len(flops)}", f"+invert{chain}={inverters % 2}"]
         rows += [f"{chain} {position} {name}" for position, name in enumerate(flops)]
-
-    unchained = scan_flops - chained
-    if unchained:
-        print(f"error: {len(unchained)} of {len(scan_flops)} scan flip-flops are on no chain, "
-              f"such as {sorted(unchained)[0]}", file=sys.stderr)
-        failed = True
-    if failed:
-        return 1
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
