@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/scan_sim.mk
 include flow/reset_sim.mk
+include flow/checks.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -39,6 +40,11 @@ check-bad-inputs:
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_figures_bad.log
 	! python3 scripts/bump_sources.py tests/cases/bump_sources_bad.def $(BUMP_MAP) > $(BUILD_DIR)/bump_sources_bad.log
 	grep -q "no M9 strap under the VSS bump" $(BUILD_DIR)/bump_sources_bad.log
+	mkdir -p $(BUILD_DIR)/checks
+	! python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad --modes func > $(BUILD_DIR)/checks/check_flat_timing_bad.log
+	grep -q "FAIL func ff hold_wns_ps" $(BUILD_DIR)/checks/check_flat_timing_bad.log
+	! python3 scripts/check_b0_count.py tests/cases/b0_count_bad rb_slice > $(BUILD_DIR)/checks/check_b0_count_bad.log
+	grep -q "FAIL rb_slice: .* of the cells changed" $(BUILD_DIR)/checks/check_b0_count_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
@@ -81,4 +87,4 @@ scan-sim-slice reset-x-slice: | final-slice
 reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad: | final-slice final-top
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad
+signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad

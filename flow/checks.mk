@@ -1,0 +1,38 @@
+CHECKS_DIR = $(BUILD_DIR)/checks
+
+.PHONY: flat-timing b0-count b0-count-slice b0-count-top
+
+# the top with its slices flat, and beside it the top on the slice's timing view and the
+# slice alone, each mode, corner and view in a session of its own
+flat_timing_views = flat monza_rb rb_slice
+flat_timing_modes = func shift
+flat_timing_corners = SS FF
+
+flat-timing: | final-slice final-top
+	mkdir -p $(CHECKS_DIR)
+	set -e; for mode in $(flat_timing_modes); do for corner in $(flat_timing_corners); do for view in $(flat_timing_views); do \
+		log=$(CHECKS_DIR)/flat_timing_$${view}_$${mode}_$$corner.log; \
+		TIMING_VIEW=$$view SIGNOFF_MODE=$$mode CORNER_VIEW=$$corner \
+			$(call layout_script,monza_rb,6_final,flat_timing) > $$log 2>&1 || (tail -20 $$log; false); \
+	done; done; done
+	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(CHECKS_DIR) --modes $(flat_timing_modes)
+
+# B0's hold uncertainty and slew limit on each routed A0 level, and what their repair costs,
+# one corner a session
+define b0_count
+	mkdir -p $(CHECKS_DIR)
+	set -e; for corner in SS FF; do \
+		log=$(CHECKS_DIR)/b0_count_$(1)_$$corner.log; \
+		CORNER_VIEW=$$corner DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+			$(call layout_script,$(1),6_final,b0_count) > $$log 2>&1 || (tail -20 $$log; false); \
+	done
+	python3 $(PROJECT_DIR)/scripts/check_b0_count.py $(CHECKS_DIR) $(1)
+endef
+
+b0-count-slice: | final-slice
+	$(call b0_count,rb_slice)
+
+b0-count-top: | final-top
+	$(call b0_count,monza_rb)
+
+b0-count: b0-count-slice b0-count-top
