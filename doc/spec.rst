@@ -129,7 +129,7 @@ Slice units
    * - ``rb_merge_bank``
      - partial, close and merged-row queues, ``rb_sram_128x64``, ``rb_fp32_add``, forwarding, completion, sweep after reset
    * - ``rb_result_queue``
-     - merged rows of the banks to the top, with credits
+     - merged rows of the banks to the top, with credits, taking the first ready bank after the one taken last in cyclic order
 
 Merge entry
 ~~~~~~~~~~~

@@ -105,11 +105,19 @@ module rb_result_queue #(
 
   // invariants
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  // The credit check starts after four reset edges in a row. At power-up this reset register
+  // and the three ahead of it in the top hold arbitrary values, so up to three low edges can
+  // come before the top's credit path has been reset.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges == 2'd3) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
