@@ -39,6 +39,11 @@ proc port_buffer {bterm input output} {
     $buffer setPlacementStatus PLACED
 }
 
+# a bus port's name without brackets, which a SPEF read into a hierarchy would not match
+proc port_stem {bterm} {
+    return [string map {"\[" "_" "\]" ""} [$bterm getName]]
+}
+
 # the net behind a scan_in port's input buffer, made if the port has none
 proc scan_input {bterm} {
     set net [$bterm getNet]
@@ -47,7 +52,7 @@ proc scan_input {bterm} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    set inner [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_scan"]
+    set inner [odb::dbNet_create [ord::get_db_block] "[port_stem $bterm]_scan"]
     port_buffer $bterm $net $inner
     return $inner
 }
@@ -59,7 +64,7 @@ proc scan_output {bterm} {
     if {$driver ne "NULL" && [is_buffer $driver]} {
         return [[[$driver getInst] findITerm A] getNet]
     }
-    set inner [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_scan"]
+    set inner [odb::dbNet_create [ord::get_db_block] "[port_stem $bterm]_scan"]
     if {$driver ne "NULL"} {
         $driver disconnect
         $driver connect $inner
