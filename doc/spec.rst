@@ -350,7 +350,7 @@ Routing layers and grid
 
 Slices route signals on M1 to M6 and the top on M1 to M7, with the router starting at M2 above the cells' own M1 pins and rails. A slice's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are its supply pins. The top's grid lands M8 and M9 on them and feeds the top column down to M1. The 3% IR-drop limit is shared out as 2.25% for the top, from the chip's bumps to the slice pins, and 0.75% for the slice, from its pins to its cells, because the two drops add.
 
-The block is fed from a bump array over its whole area, VDD and VSS alternating in both directions at a pitch of 45 um, the first bump VDD at (22.5, 22.5) um, each with a 20 um pad on the M9 straps of its net. The top's drop grows with the power density times the square of the pitch between bumps of one net. The measured density is 1.85 W/mm\ :sup:`2` (292 mW over 0.158 mm\ :sup:`2`, run 013), below the 3 W/mm\ :sup:`2` for which the pitch was chosen. The integration notes state the map for the package plan, and ``scripts/bump_sources.py`` turns it into sign-off's feed points on the routed M9 straps.
+The block is fed from a bump array over its whole area, VDD and VSS alternating in both directions at a pitch of 45 um, the first bump VDD at (22.5, 22.5) um, each with a 20 um pad on the M9 straps of its net. The top's drop grows with the power density times the square of the pitch between bumps of one net. The measured density is 1.85 W/mm\ :sup:`2` (292 mW over 0.158 mm\ :sup:`2`, run 013), below the 3 W/mm\ :sup:`2` for which the pitch was chosen. The top's drop from this map is 1.42% on VDD and 1.37% on VSS (run 014). The integration notes state the map for the package plan, and ``scripts/bump_sources.py`` turns it into sign-off's feed points on the routed M9 straps.
 
 Slice port budgets
 ------------------

@@ -12,3 +12,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,monza_rb,final,0.1627,0.000,0.0207,0,0,4149.2,slice views of 011; tree skew bounded at 25 ps
 013,rb_slice,final,0.0716,0.000,0.0090,0,0,6318.0,slice without test_mode; sign-off setup +83.7 ps and hold +8.6 ps; IR 0.81% against 0.75%
 013,monza_rb,final,0.1661,0.000,0.0019,0,0,4090.4,slice views of 013; hold at FF +1.9 ps; sign-off fails shift hold on rst_n
+014,rb_slice,final,0.0768,0.000,0.0091,0,0,6313.6,merge and FIFO macros with M5 straps at 2.7 um and M7 pins at 5.4 um; IR 0.46% VDD and 0.51% VSS
+014,monza_rb,final,0.1124,0.000,0.0054,0,0,4151.5,rst_n timed in the layout mode so that hold repair covers shift; IR from the bump map 1.42%
