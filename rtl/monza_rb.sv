@@ -3,8 +3,12 @@ module monza_rb (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  // chains 4n to 4n + 3 are slice n's own, and 32 to 35 are stitched through the top's
+  // flip-flops in the layout, which replaces the tie
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [35:0]  scan_out,
 
   input  logic [255:0] s_axis_ptr_tdata,
   input  logic         s_axis_ptr_tvalid,
@@ -135,8 +139,6 @@ module monza_rb (
   logic [7:0][63:0]   res_data;
   logic [7:0]         res_credit;
 
-  logic [8:0][3:0]    scan_link;
-
   rb_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -251,16 +253,14 @@ module monza_rb (
     .m_axis_res_tkeep   (m_axis_res_tkeep)
   );
 
-  // scan chains run north to south through the slices
-  assign scan_link[0] = scan_in;
-  assign scan_out = scan_link[8];
+  assign scan_out[35:32] = '0;
 
   rb_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[0]),
-    .scan_out       (scan_link[1]),
+    .scan_in        (scan_in[3:0]),
+    .scan_out       (scan_out[3:0]),
     .sp_valid       (sp_valid[0]),
     .sp_data        (sp_data[0]),
     .sp_header      (sp_header[0]),
@@ -285,8 +285,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[1]),
-    .scan_out       (scan_link[2]),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4]),
     .sp_valid       (sp_valid[1]),
     .sp_data        (sp_data[1]),
     .sp_header      (sp_header[1]),
@@ -311,8 +311,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[2]),
-    .scan_out       (scan_link[3]),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8]),
     .sp_valid       (sp_valid[2]),
     .sp_data        (sp_data[2]),
     .sp_header      (sp_header[2]),
@@ -337,8 +337,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[3]),
-    .scan_out       (scan_link[4]),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12]),
     .sp_valid       (sp_valid[3]),
     .sp_data        (sp_data[3]),
     .sp_header      (sp_header[3]),
@@ -363,8 +363,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[4]),
-    .scan_out       (scan_link[5]),
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16]),
     .sp_valid       (sp_valid[4]),
     .sp_data        (sp_data[4]),
     .sp_header      (sp_header[4]),
@@ -389,8 +389,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[5]),
-    .scan_out       (scan_link[6]),
+    .scan_in        (scan_in[23:20]),
+    .scan_out       (scan_out[23:20]),
     .sp_valid       (sp_valid[5]),
     .sp_data        (sp_data[5]),
     .sp_header      (sp_header[5]),
@@ -415,8 +415,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[6]),
-    .scan_out       (scan_link[7]),
+    .scan_in        (scan_in[27:24]),
+    .scan_out       (scan_out[27:24]),
     .sp_valid       (sp_valid[6]),
     .sp_data        (sp_data[6]),
     .sp_header      (sp_header[6]),
@@ -441,8 +441,8 @@ module monza_rb (
     .clk            (clk),
     .rst_n          (slice_rst_n[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_link[7]),
-    .scan_out       (scan_link[8]),
+    .scan_in        (scan_in[31:28]),
+    .scan_out       (scan_out[31:28]),
     .sp_valid       (sp_valid[7]),
     .sp_data        (sp_data[7]),
     .sp_header      (sp_header[7]),
