@@ -7,6 +7,7 @@ if {$mode eq "shift"} {
     set west_budget [expr {0.5 * $period}]
     set pe_budget [expr {0.5 * $period}]
 }
+set scan_budget $west_budget
 
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

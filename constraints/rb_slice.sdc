@@ -5,13 +5,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # port budgets outside the slice. West ports face the spine tap registers a few um
-# away in the top, so 300 ps is generous. PE ports run straight to the block's east
-# edge and keep the block's 470 ps.
+# away in the top, so 300 ps is generous. A PE port has the block's 470 ps beyond the
+# top's port buffer, and that buffer and the strip's wire take up to 40 ps more. A scan
+# port has the block's 590 ps beyond the top's buffer and 40 um of wire across its column.
 set west_budget 300
-set pe_budget 470
+set pe_budget 510
+set scan_budget 650
 if {$mode eq "shift"} {
     set west_budget [expr {0.5 * $period}]
     set pe_budget [expr {0.5 * $period}]
+    set scan_budget [expr {0.5 * $period}]
 }
 
 # boundary

@@ -23,11 +23,16 @@ if {$mode eq "shift"} {
 # scan ports, on the west edge
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set scan_inputs [concat [get_ports {scan_en scan_in*}] $test_mode_port]
+set test_inputs [concat [get_ports scan_en] $test_mode_port]
+set_input_delay {*}$outside -max $west_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+# chain ends, with a budget of their own
+set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max $west_budget $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $west_budget $scan_outputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 if {$mode eq "layout"} {

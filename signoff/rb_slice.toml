@@ -1,21 +1,32 @@
-include = "signoff/rb_slice.limits.toml"
+include = ["signoff/rb_slice.limits.toml", "signoff/rb_slice.$variant.toml"]
 name = "rb_slice-$variant"
 design = "designs/rb_slice.json"
 
 [vars]
 variant = "a0"
 
-[files]
-synth = "build/rb_slice/synth.v"
-def = "build/rb_slice/final.def"
-gds = "build/rb_slice/final.gds"
-
 # partition budgets, derived in the specification's port budget section
 [[timing.port]]
 name = "pe_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -35,13 +46,16 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# the stepping sets the hold uncertainty and the transition limit of the constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/rb_slice.sdc"]
+vars = { STEPPING = "$variant" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rb_slice.sdc"]
+vars = { STEPPING = "$variant" }
 
 [[macro]]
 name = "fakeregfile_64x64"
