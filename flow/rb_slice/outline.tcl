@@ -1,9 +1,11 @@
 # the height is fixed by the top's slice pitch, and the width follows from the scan
-# netlist's area, the growth that the tree and repair add, and the macros
+# netlist's area, the growth that the tree and repair add, and the macros. The core is
+# sized a little under 54% so that the frozen outline still holds B0's added cells, and
+# the growth is run 014's, from 5,690 um2 of scan netlist to 6,376 um2 of cells and taps.
 set rows 296
 set margin 0.54
-set utilization 0.54
-set growth 1.15
+set utilization 0.536
+set growth 1.12
 
 set db [ord::get_db]
 set block [ord::get_db_block]
