@@ -1,13 +1,17 @@
 # scan chains by location. The flops are ordered along a serpentine over strips of rows,
 # and the order is cut into SCAN_CHAINS chains of equal length, each run so that it ends
-# near its scan_out port. In a slice the RTL ties scan_out low and the chain replaces the
-# tie. At the top the ports carry the slices' chains, and the top's segment goes last,
-# between u_slice7 and scan_out, so that the port is fed from nearby. SDFH has QN only,
-# so each stage inverts, and a chain of odd length gives the complement of its input.
+# near its scan_out port. The RTL ties those scan_out ports low and the chain replaces the
+# tie. At the top the slices' chains have ports of their own, and the top's chains are
+# numbered from SCAN_CHAIN_FIRST. SDFH has QN only, so each stage inverts, and a chain of
+# odd length gives the complement of its input.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set chains $::env(SCAN_CHAINS)
+set first_chain 0
+if {[info exists ::env(SCAN_CHAIN_FIRST)]} {
+    set first_chain $::env(SCAN_CHAIN_FIRST)
+}
 set strip [expr {int(2.7 * $dbu)}]
 set ::scan_buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 
@@ -102,10 +106,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # the pins that the chain feeds at its end, and its input, which is the port's own in
-    # a slice, where the RTL ties scan_out low, and the slices' chain at the top
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    # the pins that the chain feeds at its end, and its input, which is the port's own
+    # where the RTL ties scan_out low
+    set port_index [expr {$first_chain + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$port_index\]"]
+    set scan_out [$block findBTerm "scan_out\[$port_index\]"]
     set out_net [scan_output $scan_out]
     set ends {}
     foreach iterm [$out_net getITerms] {
@@ -137,14 +142,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
             $output connect $previous
         }
-        puts $chain_file "$chain $index [$inst getName]"
+        puts $chain_file "$port_index $index [$inst getName]"
         incr index
     }
 
     foreach end $ends {
         $end connect $previous
     }
-    puts "scan stitch: chain $chain, $length flops, [expr {$length % 2 ? {inverting} : {not inverting}}]"
+    puts "scan stitch: chain $port_index, $length flops, [expr {$length % 2 ? {inverting} : {not inverting}}]"
 }
 close $chain_file
 

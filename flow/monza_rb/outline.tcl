@@ -1,8 +1,9 @@
-# the eight slices stacked against the east edge with 4 um channels, and the
-# top's column of logic along the west edge
+# the eight slices stacked against the east edge with 4 um channels, the top's column
+# of logic along the west edge, and the port strip between the slices and the east edge
 set margin 0.54
 set channel 4.0
 set column 34.0
+set strip $::env(PORT_STRIP)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set width [expr {2 * $margin + $column + $channel + $slice_width}]
+set width [expr {2 * $margin + $column + $channel + $slice_width + $strip}]
 # slices sit on a 0.192 um grid, which keeps their M4 and M6 pin tracks on the top's.
 # The half micron covers that grid and the rows' own.
 set pitch 0.192

@@ -26,10 +26,13 @@ place_edge_pins west $centre $upper $lower $layers
 place_edge_pins west $ingress [expr {$upper + [llength $ingress] * $spacing}] $upper $layers
 place_edge_pins west $results $lower [expr {$lower - [llength $results] * $spacing}] $layers
 
-# test and status ports just outside that band
-set test {}
-foreach pattern {scan_en test_mode scan_in* scan_out*} {
-    lappend test {*}[ports_matching $pattern]
+# test and status ports just outside that band. The slices' own scan ports stand at
+# their slices' heights (macros.tcl), and only the top's chains 32 to 35 are here.
+set test [concat [ports_matching scan_en] [ports_matching test_mode]]
+foreach direction {in out} {
+    for {set chain 35} {$chain >= 32} {incr chain -1} {
+        lappend test "scan_${direction}\[$chain\]"
+    }
 }
 set above [expr {$upper + [llength $ingress] * $spacing}]
 place_edge_pins west $test [expr {$above + [llength $test] * $spacing}] $above $layers

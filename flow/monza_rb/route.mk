@@ -9,7 +9,6 @@ export GDS_ALLOW_EMPTY = fake.*
 
 include $(PROJECT_DIR)/flow/backend.mk
 
-# hold is left to the repair on the extracted wires. On estimates the PE inputs, which the
-# top wires straight to the slices and cannot buffer, read a few ps short, and the repair
-# spent 1,600 buffers elsewhere trying to mend them.
+# hold is left to the repair on the extracted wires. On estimates the paths into the
+# slices read a few ps short, and a repair there spent 1,600 buffers on them.
 export HOLD_SLACK_MARGIN = -1000
