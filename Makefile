@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/scan_sim.mk
 include flow/reset_sim.mk
 include flow/checks.mk
+include flow/floorplan_check.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -36,6 +37,11 @@ check-bad-inputs:
 	mkdir -p $(BUILD_DIR)
 	! python3 scripts/check_floorplan.py rb_slice tests/cases/check_floorplan_bad.def > $(BUILD_DIR)/check_floorplan_bad.log
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_floorplan_bad.log
+	! python3 scripts/check_floorplan.py monza_rb tests/cases/check_floorplan_top_bad.def --lef tests/cases/check_floorplan_top_bad.lef --chain-list tests/cases/check_floorplan_top_bad.chains > $(BUILD_DIR)/check_floorplan_top_bad.log
+	grep -q "monza_rb fails" $(BUILD_DIR)/check_floorplan_top_bad.log
+	grep -q "FAIL scan ports: scan_out\[6\] .* outside u_slice1" $(BUILD_DIR)/check_floorplan_top_bad.log
+	grep -q "FAIL PE ports: pe0_part_ready has u_slice0 pe_part_ready on its net, not one buffer" $(BUILD_DIR)/check_floorplan_top_bad.log
+	grep -q "FAIL strip: 1 of 3 row pieces have no tap" $(BUILD_DIR)/check_floorplan_top_bad.log
 	! python3 scripts/check_figures.py rb_slice tests/cases/figures_bad > $(BUILD_DIR)/check_figures_bad.log
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_figures_bad.log
 	! python3 scripts/bump_sources.py tests/cases/bump_sources_bad.def $(BUMP_MAP) > $(BUILD_DIR)/bump_sources_bad.log
@@ -84,7 +90,7 @@ signoff-top: final-top signoff-slice bumps
 
 # the scan shift and four-state reset runs take the routed netlists
 scan-sim-slice reset-x-slice: | final-slice
-reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad: | final-slice final-top
+reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad floorplan-top: | final-slice final-top
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad
+signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad floorplan-top

@@ -36,14 +36,14 @@ Ports
      - bypasses the reset synchronizer, 0 in functional mode
    * - ``scan_in``
      - in
-     - 4
+     - 36
      - west
-     - scan chain inputs
+     - scan chain inputs, bit k for chain k
    * - ``scan_out``
      - out
-     - 4
+     - 36
      - west
-     - scan chain outputs
+     - scan chain outputs, bit k for chain k
    * - ``s_axis_ptr_tdata``
      - in
      - 256
@@ -135,7 +135,7 @@ Ports
      - east
      -
 
-Every port is registered inside the block. Between transfers, ``pe<n>_desc_data``, ``m_axis_res_tdata``, ``m_axis_res_tkeep`` and ``m_axis_res_tlast`` hold the values of the last descriptor or beat sent, and before the first one after reset they are undefined. ``s_axis_ptr``, ``m_axis_res`` and ``pe<n>_part`` follow AXI4-Stream rules: a transfer takes place at a rising edge of ``clk`` where valid and ready are both high, and a source never withdraws valid before its transfer.
+Every port is registered inside the block. Each PE port passes through exactly one buffer of the top on its way to or from its slice. These buffers stand in a port strip along the east edge, each at its pin's height, so a PE port is driven or loaded by a buffer of the top and not by the slice. The block's timing views give each buffer's drive and pin capacitance. Between transfers, ``pe<n>_desc_data``, ``m_axis_res_tdata``, ``m_axis_res_tkeep`` and ``m_axis_res_tlast`` hold the values of the last descriptor or beat sent, and before the first one after reset they are undefined. ``s_axis_ptr``, ``m_axis_res`` and ``pe<n>_part`` follow AXI4-Stream rules: a transfer takes place at a rising edge of ``clk`` where valid and ready are both high, and a source never withdraws valid before its transfer.
 
 Range packets
 -------------
@@ -371,6 +371,71 @@ The block has one clock domain and one reset. ``rst_n`` is synchronized in two s
 The merge macros are not reset, so each bank writes every entry free after reset before the slice accepts a partial.
 
 Let t\ :sub:`0` be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``pe<n>_part_ready`` is first high in the cycle that ends at edge t\ :sub:`0` + 134, and ``s_axis_ptr_tready`` in the cycle that ends at edge t\ :sub:`0` + 137. With ``test_mode`` high the synchronizer is bypassed and both figures are two cycles earlier. A beat offered from the first cycle after reset is accepted at that edge.
+
+Scan
+----
+
+The block has 36 scan chains, which exist in the routed netlist alone. In the RTL ``scan_in`` is unused and ``scan_out`` is 0. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 31 are the slices' own: chain 4n + j is chain j of slice n (n = 0 to 7, j = 0 to 3) and holds no flip-flop of the top. Chains 32 to 35 hold the top's own flip-flops, every one of them except the reset synchronizer's two stages. Every scan port passes through a buffer of the top.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flip-flops
+     - length
+     - pins on the west edge
+   * - 0 to 3
+     - 3:0
+     - ``u_slice0``
+     - about 2,100 each
+     - within slice 0's height
+   * - 4 to 7
+     - 7:4
+     - ``u_slice1``
+     - about 2,100 each
+     - within slice 1's height
+   * - 8 to 11
+     - 11:8
+     - ``u_slice2``
+     - about 2,100 each
+     - within slice 2's height
+   * - 12 to 15
+     - 15:12
+     - ``u_slice3``
+     - about 2,100 each
+     - within slice 3's height
+   * - 16 to 19
+     - 19:16
+     - ``u_slice4``
+     - about 2,100 each
+     - within slice 4's height
+   * - 20 to 23
+     - 23:20
+     - ``u_slice5``
+     - about 2,100 each
+     - within slice 5's height
+   * - 24 to 27
+     - 27:24
+     - ``u_slice6``
+     - about 2,100 each
+     - within slice 6's height
+   * - 28 to 31
+     - 31:28
+     - ``u_slice7``
+     - about 2,100 each
+     - within slice 7's height
+   * - 32 to 35
+     - 35:32
+     - the top's
+     - about 1,750 each
+     - beside ``scan_en`` and ``test_mode``, north of the ingress pins
+
+Slice n's height is the span of ``u_slice<n>`` on the block's y axis, slice 0 at the north, as for the PE ports of cluster n. The four chains of a level are balanced within one flip-flop. The exact length of each chain follows from the routed netlist.
+
+While ``scan_en`` is 1, every rising edge of ``clk`` moves all 36 chains one stage toward ``scan_out``. ``scan_out[k]`` then shows the bit that entered ``scan_in[k]`` L edges earlier, where L is the length of chain k, inverted when L is odd, because the scan flip-flops have only an inverted output. The chains shift together, so a load or unload takes as many edges as the longest chain.
+
+``test_mode`` is 1 for the whole of a scan test, shift and capture. It bypasses the reset synchronizer, whose two stages are on no chain, so ``rst_n`` reaches the top's reset registers directly in a capture cycle. In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored.
 
 Sequences that meet on one resource
 -----------------------------------

@@ -158,18 +158,26 @@ def trace(netlist, drivers, chain, segments):
     return flops, inverters, crossed
 
 
-def trace_all(netlist, chains, blocks, segments):
+def chain_count(netlist):
+    scan_in = netlist.ports.get("scan_in", (None, None))
+    scan_out = netlist.ports.get("scan_out", (None, None))
+    if scan_in[0] != "input" or scan_out[0] != "output" or scan_in[1] is None or scan_in[1] != scan_out[1]:
+        raise ValueError(f"{netlist.name}: scan_in and scan_out are not buses of one width")
+    return scan_in[1]
+
+
+def trace_all(netlist, blocks, segments):
     # every chain of one netlist, or None after printing its faults
     drivers = driver_map(netlist, blocks)
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
     block_chains = {(name, chain) for name, (master, _) in netlist.instances.items()
-                    if master in blocks for chain in range(chains)}
+                    if master in blocks for chain in segments[master]}
 
     failed = False
     results = []
     chained = set()
     crossings = []
-    for chain in range(chains):
+    for chain in range(chain_count(netlist)):
         try:
             flops, inverters, crossed = trace(netlist, drivers, chain, segments)
         except ValueError as error:
@@ -202,25 +210,99 @@ def trace_all(netlist, chains, blocks, segments):
     return None if failed else results
 
 
+def read_order(path):
+    # the layout's list, "chain position instance", with the database's escapes
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+                raise ValueError(f"{path}:{number}: unexpected line {line.strip()}")
+            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2].replace("\\", "")))
+    for chain, rows in chains.items():
+        if sorted(position for position, _ in rows) != list(range(len(rows))):
+            raise ValueError(f"{path}: chain {chain} has gaps or repeats in its positions")
+        chains[chain] = [name for _, name in sorted(rows)]
+    return chains
+
+
+def check_order(name, results, path):
+    # the netlist's own flops on each chain, in order, against the layout's list
+    try:
+        listed = read_order(path)
+    except (OSError, ValueError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return False
+    failed = False
+    for chain, flops, _, _ in results:
+        own = [flop.lstrip("\\") for flop in flops if "/" not in flop]
+        if chain not in listed:
+            if own:
+                print(f"error: {name}: chain {chain} holds {len(own)} flip-flops of its own but is not in {path}",
+                      file=sys.stderr)
+                failed = True
+            continue
+        expected = listed.pop(chain)
+        if own != expected:
+            at = next((i for i, (a, b) in enumerate(zip(own, expected)) if a != b), min(len(own), len(expected)))
+            print(f"error: {name}: chain {chain} has {len(own)} flip-flops of its own and {path} lists "
+                  f"{len(expected)}, first apart at position {at}", file=sys.stderr)
+            failed = True
+    if listed:
+        print(f"error: {name}: {path} lists chains {sorted(listed)} that the netlist does not have", file=sys.stderr)
+        failed = True
+    return not failed
+
+
+def check_instances(name, results, instances, per_instance):
+    # chain k * per_instance + j crosses chain j of the k-th instance and nothing else
+    failed = False
+    for chain, _, _, crossed in results:
+        index, inner = divmod(chain, per_instance)
+        expected = [(instances[index], inner)] if index < len(instances) else []
+        if crossed != expected:
+            print(f"error: {name}: chain {chain} crosses {crossed or 'no block'}, expected {expected or 'no block'}",
+                  file=sys.stderr)
+            failed = True
+    return not failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
     parser.add_argument("netlist")
-    parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--chains", type=int, help="the number of chains that the netlist must have")
+    parser.add_argument("--order", help="the layout's chain list of the netlist's own flip-flops")
     parser.add_argument("--block", action="append", default=[],
                         help="netlist of a hardened block whose chains the netlist's own pass through")
+    parser.add_argument("--block-order", action="append", default=[],
+                        help="the layout's chain list of each --block, in the same order")
+    parser.add_argument("--instances", nargs="+", default=[],
+                        help="block instances whose chains take the netlist's chains in turn")
     parser.add_argument("--plusargs", help="write +lengthN and +invertN lines here")
     parser.add_argument("--list", help="write 'chain position instance' lines here")
     args = parser.parse_args()
+    if args.block_order and len(args.block_order) != len(args.block):
+        parser.error("--block-order is given once for every --block")
 
     try:
         blocks = {}
-        for path in args.block:
+        block_orders = {}
+        for index, path in enumerate(args.block):
             block = Netlist(path)
+            chain_count(block)
             blocks[block.name] = block
+            if args.block_order:
+                block_orders[block.name] = args.block_order[index]
         netlist = Netlist(args.netlist)
         expand_buses(netlist, blocks)
+        chains = chain_count(netlist)
     except ValueError as error:
         print(f"error: {error}", file=sys.stderr)
+        return 1
+    if args.chains is not None and chains != args.chains:
+        print(f"error: {netlist.name} has {chains} scan chains, expected {args.chains}", file=sys.stderr)
         return 1
 
     # each block's own chains, scan_in[k] to scan_out[k]
@@ -229,24 +311,41 @@ def main():
         if not any(master == name for master, _ in netlist.instances.values()):
             print(f"error: {args.netlist} holds no instance of {name}", file=sys.stderr)
             return 1
-        results = trace_all(block, args.chains, {}, {})
+        results = trace_all(block, {}, {})
         if results is None:
+            return 1
+        if name in block_orders and not check_order(name, results, block_orders[name]):
             return 1
         segments[name] = {chain: (flops, inverters) for chain, flops, inverters, _ in results}
         for chain, flops, inverters, _ in results:
             print(f"{name} chain {chain}: {len(flops)} flip-flops, {inverters} inversions")
 
-    results = trace_all(netlist, args.chains, blocks, segments)
+    results = trace_all(netlist, blocks, segments)
     if results is None:
         return 1
+    if args.order and not check_order(netlist.name, results, args.order):
+        return 1
+    if args.instances:
+        masters = {netlist.instances.get(name, (None,))[0] for name in args.instances}
+        if len(masters) != 1 or None in masters or masters.pop() not in segments:
+            print(f"error: {netlist.name}: --instances are not all instances of one block", file=sys.stderr)
+            return 1
+        per_instance = len(segments[netlist.instances[args.instances[0]][0]])
+        if not check_instances(netlist.name, results, args.instances, per_instance):
+            return 1
 
     lines = []
     rows = []
     for chain, flops, inverters, crossed in results:
-        through = f", through {len(crossed)} blocks" if crossed else ""
+        through = ""
+        if len(crossed) == 1:
+            through = f", through {crossed[0][0]} chain {crossed[0][1]}"
+        elif crossed:
+            through = f", through {len(crossed)} blocks"
         print(f"chain {chain}: {len(flops)} flip-flops, {inverters} inversions{through}")
         lines += [f"+length{chain}={len(flops)}", f"+invert{chain}={inverters % 2}"]
         rows += [f"{chain} {position} {name}" for position, name in enumerate(flops)]
+    lines.append(f"+chains={chains}")
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:

@@ -178,7 +178,7 @@ module reset_x_top_tb;
   logic active = 1'b0;
   logic done = 1'b0;
 
-  wire [3:0] scan_out;
+  wire [35:0] scan_out;
   wire s_axis_ptr_tready;
   wire [127:0] m_axis_res_tdata;
   wire m_axis_res_tvalid;
@@ -194,7 +194,7 @@ module reset_x_top_tb;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(4'b0),
+    .scan_in(36'b0),
     .scan_out(scan_out),
     .s_axis_ptr_tdata(256'b0),
     .s_axis_ptr_tvalid(1'b0),

@@ -1,6 +1,6 @@
 module scan_shift_top_tb;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = 36;
   localparam realtime PERIOD = 10ns;
 
   logic clk = 1'b0;
@@ -100,6 +100,9 @@ module scan_shift_top_tb;
 
   initial begin
     void'($value$plusargs("bits=%d", bits));
+    if (!$value$plusargs("chains=%d", value) || value != CHAINS) begin
+      $fatal(1, "the chain arguments are not for %0d scan chains", CHAINS);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
         $fatal(1, "no length for scan chain %0d", chain);
