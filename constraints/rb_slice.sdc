@@ -6,10 +6,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # port budgets outside the slice. West ports face the spine tap registers a few um
 # away in the top, so 300 ps is generous. A PE port has the block's 470 ps beyond the
-# top's port buffer, and that buffer and the strip's wire take up to 40 ps more. A scan
-# port has the block's 590 ps beyond the top's buffer and 40 um of wire across its column.
+# top's port buffer, and that buffer takes up to 50 ps at SS driving the block's 10 fF,
+# with 10 ps more for the strip's wire. A scan port has the block's 590 ps beyond the
+# top's buffer and 40 um of wire across its column.
 set west_budget 300
-set pe_budget 510
+set pe_budget 530
 set scan_budget 650
 if {$mode eq "shift"} {
     set west_budget [expr {0.5 * $period}]

@@ -9,8 +9,8 @@ variant = "a0"
 [[timing.port]]
 name = "pe_*"
 modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

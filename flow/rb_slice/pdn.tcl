@@ -12,6 +12,29 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+
+# the port registers between the outer macro columns and the slice's edges sit on row
+# pieces fed from one side only, so those bands get M5 straps at half the pitch
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set macro_left $core_right
+set macro_right $core_left
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_left [expr {min($macro_left, double([[$inst getBBox] xMin]) / $dbu)}]
+    set macro_right [expr {max($macro_right, double([[$inst getBBox] xMax]) / $dbu)}]
+}
+foreach {left right} [list $core_left [expr {$macro_left - 1.0}] [expr {$macro_right + 1.0}] $core_right] {
+    set first [expr {0.3 + 2.7 + 5.4 * ceil(($left - $core_left - 3.0) / 5.4)}]
+    set count [expr {int(floor(($right - $core_left - 0.312 - $first) / 5.4)) + 1}]
+    if {$count < 1} continue
+    add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+        -offset $first -number_of_straps $count
+}
+
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
