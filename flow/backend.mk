@@ -13,5 +13,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 60
 
-# detailed routing, with a last repair on the extracted wires
+# detailed routing, with a last repair on the extracted wires. Sign-off, one corner a
+# session, read hold about 5 ps below this repair's two corners in run 014 (ps).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_route.tcl
+export FINAL_HOLD_MARGIN = 8

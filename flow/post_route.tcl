@@ -10,10 +10,12 @@ if {[info exists ::env(HOLD_MARGIN_PS)]} {
     source $::env(PROJECT_DIR)/flow/port_margin.tcl
 }
 
+# ends that meet the final hold margin keep what they have, so that hold buffers go only
+# where sign-off could see a miss
 set_dont_use $::env(DONT_USE_CELLS)
-set ::env(HOLD_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) $::env(FINAL_HOLD_MARGIN)
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
