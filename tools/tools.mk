@@ -22,3 +22,7 @@ EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 # the tree builder spends skew on slack unless it is bounded, which at the top put the
 # top's registers 300 ps behind the slices' own
 PNR_ROUTE_SETTINGS = CTS_ARGS="-max_skew 25"
+
+# at any hold margin the layout tool also pads ends that already meet it (1,682 of the
+# top's 3,509 hold buffers after its slack was met), unless told to keep to the misses
+export HOLD_REPAIR_ARGS = -hold_missed_only
