@@ -90,7 +90,7 @@ signoff-top: final-top signoff-slice bumps
 
 # the scan shift and four-state reset runs take the routed netlists
 scan-sim-slice reset-x-slice: | final-slice
-reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad floorplan-top: | final-slice final-top
+reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad check-floorplan-top: | final-slice final-top
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad floorplan-top
+signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top

@@ -1,10 +1,10 @@
 PROJECT_DIR ?= $(abspath .)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 
-.PHONY: floorplan-top
+.PHONY: check-floorplan-top
 
 # the top's placed and routed layouts, each read with the stitch's chain list beside it
-floorplan-top:
+check-floorplan-top:
 	status=0; \
 	for stage in 3_place 6_final; do \
 		echo "check_floorplan: monza_rb $$stage"; \
