@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, by readers who had only the requirements and the plan, and again later by a second reading of the plan. Each finding below gives the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that covers it. Bench runs are named by their plusargs (``+test=NAME``), and layout runs by their record in runs/.
+The specification was reviewed before design work with only the requirements at hand, read a second time later, and reviewed again for the changes after the first full pass of both levels. Each finding below gives the failing case, its severity, the fix that the specification now carries, and the bench run, layout run or check that covers it. Bench runs are named by their plusargs (``+test=NAME``), layout runs by their record in runs/, and checks by their make target.
 
 First review
 ------------
@@ -138,3 +138,45 @@ Found during design
      - low
      - None. The flag is always set, so the fault is seen. A fix needs the tag at the entry's opening, either as an operation in the bank ahead of any partial or as a tag store of 1,536 flip-flops a slice, and only a faulty PE cluster reaches the case. The interface states the behaviour.
      - ``reset``: strays of every other kind, each dropped and flagged
+
+After the first full pass
+-------------------------
+
+The first full pass signed off the slice and left the top open on its unbuffered PE ports. The changes that followed were reviewed before B0, which freezes the floorplan, pins and clock tree. They buffer the PE ports in a port strip, give each slice's chains ports of their own, and set goals on both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the slices' 2 um row halo and the tap rule's 14 um minimum row, a 4 um port strip keeps no row, so the 1,840 PE port buffers are placed in the west column, about 190 um from their pins (run 002: setup -342 ps). Rows kept in the strip would lie between two M5 pairs of the top's grid, 5.1 um apart, with their rails unconnected.
+     - high
+     - No row halo on the slices' east side. The strip's row pieces are kept, each with a tap, and the strip has M5 and M7 straps of its own where the grid has none in it. The strip is 5 um wide at most.
+     - ``make check-floorplan-top``: every PE port buffer within 5 um of its pin, the strip's width, its taps. The top's whole sign-off run with ``--record``: ``electrical`` (``port_buffers``), ``grid`` and ``ir``.
+   * - C2
+     - The outline arithmetic left out the two 0.54 um die margins. 1.08 + 34 + 4 + 4 + 190.0 = 233.08 um gives 158,021 um\ :sup:`2`, over a goal of 158,000 um\ :sup:`2`, so the slice's and the block's goals could not both be met.
+     - medium
+     - Goals recomputed with the margins, the strip and the slice on its grid: the slice at most 15,550 um\ :sup:`2` and the block at most 160,000 um\ :sup:`2`.
+     - The ``die_area_um2`` goals in the whole sign-off runs of both levels.
+   * - C3
+     - Sized at exactly 54%, the slice's unchanged netlist reads 53.96 to 54.06% on the routed layout, on the edge of the window of 50 to 54%, and B0 adds cells to a frozen outline.
+     - medium
+     - Core sized for 53.6%. Utilization is checked on the B0 layout as well.
+     - Utilization in ``make figures-slice`` on A0 and on B0. The slice's ``die_area_um2`` goal.
+   * - C4
+     - 36 chains change the top's ports (``scan_in`` and ``scan_out`` from 4 to 36 bits), the testbench's ties, the interface tables, the scan shift check and the floorplan targets, while the RTL was declared frozen.
+     - medium
+     - The RTL changes for this finding, every dependent file follows, and RTL freeze is declared again on its commit.
+     - ``make bench`` and the equivalence check on the new RTL. ``make scan-sim-top`` through 36 chains, and ``make scan-sim-top-bad`` failing on its bad input.
+   * - C5
+     - With a port of its own, ``scan_out[4n + j]`` is driven from a slice flip-flop through the top's port buffer and about 40 um of wire. The slice's 300 ps outside allow 841 ps inside the slice, where the block's 590 ps leave about 490 ps.
+     - low
+     - The slice's scan ports get a budget of their own, 650 ps outside in ``func`` and in the layout mode.
+     - The slice's sign-off with the 650 ps scan budget. The top's sign-off on ``scan_out``.
+
+The same review noted that the port buffers raise the top's placed cells to about 26,200 (25,812 in run 015), and that with the input buffers in place the PE inputs hold with B0's 10 ps by a few picoseconds only, which the B0 run is to show.

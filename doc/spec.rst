@@ -12,15 +12,40 @@ Levels
    * - level
      - module
      - instances
-     - planned size
+     - requirements' estimate
+     - synthesis cells (run 014)
+     - placed cells (run 014)
+     - SRAMs
    * - top
      - ``monza_rb``
      - 1
      - 15,000 cells
+     - 15,525
+     - 24,300
+     - none of its own
    * - slice
      - ``rb_slice``
      - ``u_slice0`` (north) to ``u_slice7`` (south)
-     - 26,000 cells and 7 SRAMs (plan: 8)
+     - 26,000 cells
+     - 35,165
+     - 41,878
+     - 7 (4 FIFO, 3 merge)
+   * - block
+     - 
+     - 
+     - 223,000 placed cells, 64 SRAMs
+     - 296,845
+     - 359,324
+     - 56
+
+Placed cells are the standard cells of the routed layout without fill, decap and taps.
+
+Planned size
+~~~~~~~~~~~~
+
+The block has 56 SRAMs where the requirements estimate 64, because each slice has three merge banks instead of four (see Bank count). Two banks reach only 7,074 descriptors a kcycle in the workload, below the 7,600 that one descriptor a cycle a slice needs, and no queue depth mends that. Four banks add 4,852 cells a slice and no throughput.
+
+The cell counts are larger than the estimate at both levels. The slice's merge banks keep their queues, row numbers and forwarding copies in flip-flops, and each of the slice's 8,405 flip-flops needs an inverter behind its QN-only output. Placement adds 19% to the slice and 57% to the top. In the top the difference is mostly buffers: 4,020 hold buffers, 3,880 repair buffers on the spine and result nets, which run up to 340 um along the column, 432 clock buffers and 418 port buffers (run 014). The port buffers of the PE ports and of the slices' scan ports (see Port strip and Scan and clock gating) add 1,904 cells to the top, which has 25,812 placed cells in run 015. These are the sizes that the function needs, with nothing added or left out to meet the estimate. The ``cells`` limits of the sign-off configuration (52,000 a slice and 30,000 for the top, at synthesis) are unchanged.
 
 Clocks, reset and modes
 -----------------------
@@ -313,14 +338,124 @@ The workload figure counts descriptors issued by all slices per thousand cycles 
 Floorplan
 ---------
 
-The block is a rectangle. The slices stand in a column against the east edge, ``u_slice0`` at the north, with channels of 4 um between them (10 um at most). The top logic and the spine take a 34 um column along the west edge, with the ingress and results pins at its middle, so that the spine's root sits at the middle and every slice is the same number of stages away. Each slice's PE pins lie on the block's east edge within that slice's height, and the top leaves them unbuffered, since they run straight into the slice's registered ports across the edge.
+The block is a rectangle. The slices stand in a column against the east edge, ``u_slice0`` at the north, with channels of 4 um between them (10 um at most). The top logic and the spine take a 34 um column along the west edge, with the ingress and results pins at its middle, so that the spine's root sits at the middle and every slice is the same number of stages away. Between the slices and the east edge the top keeps a port strip, where a buffer of the top stands at every PE port. Each slice's PE pins lie on the block's east edge within that slice's height.
+
+Top column
+~~~~~~~~~~
+
+The column's width is set by the wires that run along it and by the cells that gather at its middle. The top's total cell area would not set it, since 4,151 um\ :sup:`2` of cells (run 014) fill only 17% of the column's 24,271 um\ :sup:`2` of rows.
+
+The wires along the column use the vertical layers M3, M5 and M7. The top routes M2 to M7, and M1 belongs to the cells. The densest cut across the column is just north of the middle, where the spine's root sends the beat north, the merged rows of the four northern slices come in to the collector, and the ingress nets run from their pins above the middle to the ingress and dispatch. Elsewhere a cut carries only the spine and the returns of the slices beyond it. Clock wires count as two tracks, because the tree's nondefault rule doubles their spacing.
+
+.. list-table:: Vertical wires across the middle of the column
+   :header-rows: 1
+
+   * - signals
+     - wires from the structure
+     - run 014, 19 um north of the middle
+   * - spine beat (256 data bits, 5 side fields) and 4 valids, root to the north mid register
+     - 265
+     - 318
+   * - merged rows of four slices (62 bits and valid) with their FIFO credit, idle, stray and result credit
+     - 4 x 67 = 268
+     - 138
+   * - ingress, dispatch and collector nets
+     - up to 260
+     - 352
+   * - clock tree trunks
+     - two tracks a wire
+     - 60 tracks (30 wires)
+   * - top scan chains, scan enable and slice resets
+     - about 10
+     - 38
+   * - total
+     - about 800 and the clock
+     - 966 (M3 409, M5 333, M7 224)
+
+The measured count takes every wire west of the slices, the channel included, at the worst cut over the column's height. Run 014 still had the scan chains' links between slices in the column. At the other slice boundaries the measured cuts carry 350 to 500 wires.
+
+.. list-table:: Vertical tracks in 34 um
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks
+     - under supply straps
+     - free
+     - used at the worst cut (run 014)
+   * - M3
+     - 0.036 um
+     - 945
+     - 0
+     - 945
+     - 43%
+   * - M5
+     - 0.048 um
+     - 709
+     - 63
+     - 646
+     - 52%
+   * - M7
+     - 0.064 um
+     - 531
+     - 61
+     - 470
+     - 48%
+   * - all
+     - 
+     - 2,185
+     - 124
+     - 2,061
+     - 47%
+
+The worst cut should use no more than about half of the free tracks, because the rest serve the local nets of the cells under it and the vias to the horizontal layers. With 60.6 free tracks a micron, 966 wires need at least 32 um. With the slices' chains on ports of their own (run 015), the worst cut carries 857 wires, 42% of the free tracks.
+
+The cells set a similar width. Of the top's cells in run 014, 3,016 um\ :sup:`2` (73%) lie within one slice height (85 um) of the middle, next to the ingress and results pins, and fill those rows to 50% (54% north of the middle), against a placement density of 55%. At 55% they need 32.4 um of rows. The rows reach 1.86 um into the channel, up to the slices' 2 um row halo, so the column must be at least 30.5 um wide. A narrower column spreads these cells further along it, which lengthens the root's paths.
+
+The column is 34 um, 2 um over the larger of the two needs. The horizontal layers are not a limit. Each slice height carries about 340 west pins of its slice across the channel (374 to 516 wires measured at 37 um, run 014) against about 5,000 horizontal tracks on M2, M4 and M6. The slices' scan ports (see Scan and clock gating) add 8 horizontal wires a slice height and take the chains' links between slices out of the column.
+
+Block outline
+~~~~~~~~~~~~~
+
+The block is as wide as its two 0.54 um margins, the top column, the channel to the slices, the slice and the port strip, and as tall as its margins and eight slices at a pitch of 85.056 um (81.0 um and a 4 um channel, rounded up to the 0.192 um grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width
+   * - margins
+     - 2 x 0.54 um
+   * - top column
+     - 34.0 um
+   * - channel
+     - 4.0 um
+   * - slice
+     - 191.98 um at most (15,550 um\ :sup:`2` at 81.0 um)
+   * - port strip
+     - 4.0 um (5.0 um at most)
+   * - block
+     - 236.00 um at most (160,000 um\ :sup:`2`), 677.97 um tall
+
+The height is 2 x 0.54 + 7 x 85.056 + 81.0 + 0.5 = 677.97 um, where the 0.5 um covers the slices' grid and the rows' own. With the slice at its limit and a 4 um strip the block is 159,361 um\ :sup:`2`, under its limit of 160,000 um\ :sup:`2`. The two limits hold together for a strip of up to 4.9 um. The slices stand on the 0.192 um grid, so the channel and the strip share up to 0.192 um of rounding and the block's width does not change. With the slice outline below (190.67 um) and a 4 um strip the block is 233.75 x 677.97 um, 158,478 um\ :sup:`2` (run 015).
+
+Port strip
+~~~~~~~~~~
+
+Every digital port of the block has a buffer of the top between the port and the logic behind it, the PE ports included. Chip integration then sees drivers and loads that the block's own views state, and a slice rebuilt later cannot change what the chip sees. The 1,840 PE port buffers stand in a strip between the slices' east edges and the block's east edge, each at its pin's height, between the port and the slice pin across from it, so that neither wire is longer than the strip is wide.
+
+The strip is 4 um wide (5 um at most) and has rows, taps and supply of its own. The slices keep no row halo on their east side, so the strip's rows run from the slice's edge to the core's. These row pieces are shorter than the 14 um below which the tap rule drops a row, so the top's tap script makes them itself, each with a tap at its east end, within the kit's tap distance. The slices cut every strap of the top's grid that would cross them, and the grid's M5 pairs leave 5.1 um between them, more than the strip's width, so a strip's rails could lie between two pairs and reach neither. Where the grid's pitch leaves no M5 or M7 pair inside the strip, the strip gets a pair of its own.
+
+An input buffer adds its delay to the hold path of the PE inputs at FF, which had the thinnest margin of run 014 (+0.3 ps with the port straight into the slice). An output buffer adds its delay to the setup path of the PE outputs at SS. The slice's PE budget keeps 40 ps for the buffer and the strip's wire (see Slice port budgets). A buffer in the west column instead (run 002) stood about 190 um from its pin, and setup failed by 342 ps.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-A slice is 296 rows (79.92 um) tall, which sets the block's height, and as wide as its area needs. Utilization is counted as the tools count it: standard cells, taps and macros over the core area, without fill and decap. The core is sized from the scan netlist's cell area A\ :sub:`s` (each flip-flop counted as its scan twin), the growth g that the tree and repair add (8 to 24% on this kit, taken as 15%) and the macro area A\ :sub:`m`:
+A slice is 296 rows (79.92 um) tall, which sets the block's height, and as wide as its area needs. Utilization is counted as the tools count it: standard cells, taps and macros over the core area, without fill and decap. The core is sized from the scan netlist's cell area A\ :sub:`s` (each flip-flop counted as its scan twin), the growth g that the tree and repair add, and the macro area A\ :sub:`m`:
 
-   core area = (A\ :sub:`s` x g + A\ :sub:`m`) / 0.54
+   core area = (A\ :sub:`s` x g + A\ :sub:`m`) / 0.536
+
+The growth is run 014's, from 5,690 um\ :sup:`2` of scan netlist to 6,380 um\ :sup:`2` of cells and taps on the routed layout (g = 1.12). The core is sized for 53.6% instead of the 54% that the requirements set, because B0 freezes the outline and then adds cells. Sized at exactly 54%, the same netlist would read 53.96 to 54.06% on the routed layout, on the edge of the window of 50 to 54% that the layout checks hold it to. Run 015 grew by 1.125 and reads 53.8%, which leaves 35 um\ :sup:`2` below 54%, room for about 480 buffers of the smallest drive (BUFx2, 0.073 um\ :sup:`2`). B0's count on run 014 changes 7 cells.
 
 The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36 x 33.6 um, 1,779 um\ :sup:`2` in all. The FIFO macros sit toward the west edge and the merge macros toward the east edge, in back-to-back pairs flush with the north and south edges, each with its pin edge facing the logic that drives it. The band across the middle stays free of macros for the 256-bit beat path and the PE paths. An 18 um strip between each macro column and the outline keeps the port registers near their pins, and keeps the row pieces there above the 14 um below which they get no tap.
 
@@ -328,22 +463,25 @@ The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36
    :header-rows: 1
 
    * - figure
-     - plan
-     - first layout (run 004)
-   * - slice cells after synthesis
-     - 26,000
-     - 38,157
-   * - scan cell area
-     - 3,640 um\ :sup:`2`
-     - 6,315 um\ :sup:`2`
-   * - slice core
-     - 145 x 80 um
-     - 214.49 x 79.92 um
-   * - block outline
-     - 185 x 670 um
-     - 254.65 x 677.97 um
+     - run 014, sized for 54%
+     - run 015, sized for 53.6%
+   * - scan netlist cell area
+     - 5,690 um\ :sup:`2`
+     - 5,662 um\ :sup:`2`
+   * - cells, taps and macros, routed
+     - 8,159 um\ :sup:`2`
+     - 8,147 um\ :sup:`2`
+   * - core
+     - 192.89 x 79.92 um
+     - 189.59 x 79.92 um
+   * - die
+     - 193.97 x 81.00 um, 15,711 um\ :sup:`2`
+     - 190.67 x 81.00 um, 15,445 um\ :sup:`2`
+   * - utilization, routed
+     - 52.9%
+     - 53.8%
 
-The slice's netlist is half again as large as planned, because the merge banks keep their queues, the row number and three forwarding copies in flip-flops, and each of about 9,000 flip-flops needs an inverter behind its QN-only output. The outline is re-derived from the netlist at RTL freeze.
+Run 014's own routed area at 53.6% gives a core of 190.46 um and a die of 191.54 x 81.00 um (15,515 um\ :sup:`2`). The slice's limit of 15,550 um\ :sup:`2` holds either.
 
 Routing layers and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,25 +493,51 @@ The block is fed from a bump array over its whole area, VDD and VSS alternating 
 Slice port budgets
 ------------------
 
-The slice's west ports face the spine's tap registers, which sit in the top column beside the slice, within about 40 um of the slice's pins. A tap register's clock-to-output and that wire take under 150 ps at SS, so the slice keeps 300 ps outside for its west inputs and outputs, which leaves 876 ps inside less uncertainty and derate. The PE ports run straight from the slice's pins to the block's east edge, so they keep the block's 470 ps. In ``shift`` every port has half the period outside.
+The slice is timed alone, with a budget outside each port that the top must meet on its side.
+
+The slice's west ports face the spine's tap registers, which sit in the top column beside the slice, within about 40 um of the slice's pins. A tap register's clock-to-output and that wire take under 150 ps at SS, so these ports keep 300 ps outside. A PE port has the block's 470 ps beyond the top's port buffer in the strip, and the slice keeps 40 ps more for that buffer and the strip's wire, 510 ps outside. At SS an input buffer, which drives only the strip's wire and the slice pin, takes about 25 ps. An output buffer drives the block's 10 fF load and takes 45 to 50 ps as a BUFx2, so the PE outputs need up to 10 ps of the slice's own slack as well. The top's sign-off times these paths whole, through the slice's timing view. A scan port has the block's 590 ps beyond the top's port buffer on the west edge, and the buffer and about 40 um of wire across the column take up to 60 ps at SS, so the slice keeps 650 ps outside. At 300 ps the path from a slice flip-flop to ``scan_out`` could take 841 ps inside the slice, where the block's 590 ps leave about 490 ps. The budgets hold in ``func`` and in the layout mode that repair uses. In ``shift`` every port has half the period outside.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - outside the slice (``func``)
-     - driver and load
-   * - ``sp_*``, ``res_*``, ``status_*``, ``rst_n``, scan
+     - inside, less 35 ps setup uncertainty
+   * - ``sp_*``, ``res_*``, ``status_*``, ``rst_n``, ``scan_en``
      - 0 to 300 ps
-     - BUFx4_ASAP7_75t_L, 10 fF
+     - 841 ps
    * - ``pe_*``
-     - 0 to 470 ps
-     - BUFx4_ASAP7_75t_L, 10 fF
+     - 0 to 510 ps
+     - 631 ps
+   * - ``scan_in``, ``scan_out``
+     - 0 to 650 ps
+     - 491 ps
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded with 10 fF.
 
 Scan and clock gating
 ---------------------
 
-Scan is full, with SDFH flip-flops (QN only, so a chain inverts at every stage), four chains a level balanced within one flip-flop, and a buffered ``scan_en`` tree. The layout swaps every DFFHQN for its SDFH twin after the floorplan and stitches the chains by location after global placement. At the top, each chain runs from ``scan_in[j]`` through the eight slices' chain j in order and then through the top's own flip-flops to ``scan_out[j]``, so that the top's segment, not the south slice, drives the port at the middle of the west edge. Clock gates are ICG cells behind ``rb_clock_gate``, with the test enable driven by ``scan_en``. The SRAM wrappers gate each macro's read and write clocks by their enables, because the macros' Liberty charges 1.345 pJ on every clock edge.
+Scan is full, with SDFH flip-flops (QN only, so a chain inverts at every stage) and a buffered ``scan_en`` tree. The layout swaps every DFFHQN for its SDFH twin after the floorplan and stitches the chains by location after global placement, four chains a level balanced within one flip-flop. The RTL ties each level's own ``scan_out`` ports low, and the stitch replaces the tie.
+
+The block has 36 chains, each with its own ports on the west edge and a buffer of the top at each port. Chain 4n + j is slice n's chain j, on ``scan_in[4n + j]`` and ``scan_out[4n + j]`` at slice n's height, straight across from the slice's own scan pins. Where the ingress and results pins cover a slice's height, its scan ports stand just outside that band. Chains 32 to 35 run through the top's own flip-flops, all but the two stages of the reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops a chain
+     - ports
+   * - 4n to 4n + 3 (slice n)
+     - 2,101 to 2,102 (run 014)
+     - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``, at slice n's height
+   * - 32 to 35 (top)
+     - 1,742 to 1,743 (run 015)
+     - ``scan_in[35:32]``, ``scan_out[35:32]``, with ``scan_en`` and ``test_mode`` above the ingress pins
+
+A pattern takes as many shift cycles as the longest chain has flip-flops. With four chains through all eight slices and the top (run 014), each chain held 18,550 to 18,559 flip-flops, and a pattern took 186 us to shift at 100 MHz. With 36 chains the longest is a slice chain of 2,102 flip-flops, and a pattern takes 21.0 us. Because the slices are identical, the tester can shift the same patterns into the eight slices' chains side by side and compare each ``scan_out`` on its own, and a break in one slice's chain leaves the other slices testable. The cost is 36 scan ports in each direction instead of 4, and 64 more port buffers in the top.
+
+Clock gates are ICG cells behind ``rb_clock_gate``, with the test enable driven by ``scan_en``. The SRAM wrappers gate each macro's read and write clocks by their enables, because the macros' Liberty charges 1.345 pJ on every clock edge.
 
 Clock tree and timing
 ---------------------
