@@ -12,3 +12,8 @@ include $(PROJECT_DIR)/flow/backend.mk
 # hold is left to the repair on the extracted wires. On estimates the paths into the
 # slices read a few ps short, and a repair there spent 1,600 buffers on them.
 export HOLD_SLACK_MARGIN = -1000
+
+# the final repair, with both corners in one session, read the hold of the top's own
+# chain ends at scan_out 8.5 ps better than a session of the fast corner alone
+export HOLD_MARGIN_OUTPUTS = scan_out*
+export HOLD_MARGIN_PS = 10
