@@ -7,6 +7,7 @@ include flow/scan_sim.mk
 include flow/reset_sim.mk
 include flow/checks.mk
 include flow/floorplan_check.mk
+include flow/eco.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff

@@ -1,22 +1,20 @@
-include = ["signoff/monza_rb.limits.toml", "signoff/monza_rb.bumps.toml"]
+include = ["signoff/monza_rb.limits.toml", "signoff/monza_rb.bumps.toml", "signoff/monza_rb.$variant.toml"]
 name = "monza_rb-$variant"
 design = "designs/monza_rb.json"
 
 [vars]
 variant = "a0"
 
-[files]
-synth = "build/monza_rb/synth.v"
-def = "build/monza_rb/final.def"
-gds = "build/monza_rb/final.gds"
-
+# the stepping sets the hold uncertainty and the transition limit of the constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/monza_rb.sdc"]
+vars = { STEPPING = "$variant" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/monza_rb.sdc"]
+vars = { STEPPING = "$variant" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -27,12 +25,6 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 lef = "build/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "rb_slice"
-lef = "build/rb_slice/rb_slice.lef"
-gds = "build/rb_slice/final.gds"
-lib = { slow = "build/rb_slice/rb_slice_ss.lib", typical = "build/rb_slice/rb_slice_tt.lib", fast = "build/rb_slice/rb_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,98 @@
+# the b0 stepping: an eco on each routed a0 level, kept under a build folder of its own that
+# has the same shape as BUILD_DIR, so that the top's flow, the reports and the views find
+# the b0 slice where they look for a slice
+B0_DIR = $(BUILD_DIR)/b0
+
+.PHONY: eco-b0-slice eco-b0-top abstract-b0-slice equiv-b0-slice equiv-b0-top
+.PHONY: figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top
+
+# a layout script on a level's b0 database, with the b0 constraints
+b0_script = LEVEL=$(1) STAGE=6_final BUILD_DIR=$(B0_DIR) A0_BUILD_DIR=$(BUILD_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+	STEPPING=b0 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_RUN) $(PROJECT_DIR)/flow/$(2).tcl
+
+# the stock flow's GDS merge of a b0 DEF, which at the top takes the b0 slice's GDS and LEF
+b0_results = $(B0_DIR)/$(1)/route/results/asap7/$(1)/base
+b0_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/route.mk \
+	WORK_HOME=$(B0_DIR)/$(1)/route \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(B0_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+$(B0_DIR)/macros/%.lef: $(BUILD_DIR)/macros/%.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# LEVEL: the eco, its GDS, and its reports at SS, FF and TT
+define eco_b0
+	mkdir -p $(B0_DIR)/$(1) $(call b0_results,$(1)) $(B0_DIR)/$(1)/route/logs/asap7/$(1)/base
+	$(call b0_script,$(1),eco_b0) > $(B0_DIR)/$(1)/eco_b0.log 2>&1 || (tail -30 $(B0_DIR)/$(1)/eco_b0.log; false)
+	grep "eco_b0:" $(B0_DIR)/$(1)/eco_b0.log
+	cp $(B0_DIR)/$(1)/6_final.def $(B0_DIR)/$(1)/final.def
+	cp $(B0_DIR)/$(1)/6_final.def $(call b0_results,$(1))/6_final.def
+	$(call b0_flow,$(1)) do-gds > $(B0_DIR)/$(1)/gds.log 2>&1 || (tail -30 $(B0_DIR)/$(1)/gds.log; false)
+	cp $(call b0_results,$(1))/6_final.gds $(B0_DIR)/$(1)/final.gds
+	for corner in SS FF TT; do \
+		CORNER_VIEW=$$corner $(call b0_script,$(1),report) > $(B0_DIR)/$(1)/report_$$corner.log 2>&1 \
+			|| (tail -20 $(B0_DIR)/$(1)/report_$$corner.log; false); \
+	done
+endef
+
+eco_inputs = $(PROJECT_DIR)/flow/eco_b0.tcl $(PROJECT_DIR)/flow/report.tcl $(call constraints,$(1)) \
+	$(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/$(1)/route.mk $(B0_DIR)/macros/fakeregfile_128x64.lef
+
+b0_slice_views = $(addprefix $(B0_DIR)/rb_slice/rb_slice,.lef _ss.lib _tt.lib _ff.lib)
+
+eco-b0-slice: $(B0_DIR)/rb_slice/6_final.odb
+$(B0_DIR)/rb_slice/6_final.odb: $(BUILD_DIR)/rb_slice/6_final.odb $(call eco_inputs,rb_slice)
+	$(call eco_b0,rb_slice)
+
+# the b0 slice's abstract and timing views, one corner a session
+abstract-b0-slice: $(b0_slice_views)
+$(b0_slice_views) &: $(B0_DIR)/rb_slice/6_final.odb $(PROJECT_DIR)/flow/abstract.tcl
+	for corner in SS TT FF; do \
+		CORNER_VIEW=$$corner $(call b0_script,rb_slice,abstract) > $(B0_DIR)/rb_slice/rb_slice_$$corner.log 2>&1 \
+			|| (tail -20 $(B0_DIR)/rb_slice/rb_slice_$$corner.log; false); \
+	done
+
+eco-b0-top: $(B0_DIR)/monza_rb/6_final.odb
+$(B0_DIR)/monza_rb/6_final.odb: $(BUILD_DIR)/monza_rb/6_final.odb $(call eco_inputs,monza_rb) $(b0_slice_views)
+	$(call eco_b0,monza_rb)
+
+# each b0 netlist against the frozen a0 database, register by register, and against the RTL
+define equiv_b0
+	BUILD_DIR=$(B0_DIR) THREADS=$(THREADS) $(EQUIV_RUN) $(1) 6_final $(BUILD_DIR)/$(1)/6_final.odb
+	BUILD_DIR=$(B0_DIR) SYNTH_STAGES=$(BUILD_DIR)/$(1)/synth_stages THREADS=$(THREADS) $(EQUIV_RUN) $(1) 6_final
+endef
+
+equiv-b0-slice: $(B0_DIR)/rb_slice/6_final.odb
+	$(call equiv_b0,rb_slice)
+
+equiv-b0-top: $(B0_DIR)/monza_rb/6_final.odb
+	$(call equiv_b0,monza_rb)
+
+# hold-buffer share and the other routed figures of the b0 layouts
+figures-b0-slice: $(B0_DIR)/rb_slice/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_figures.py rb_slice $(B0_DIR)
+
+figures-b0-top: $(B0_DIR)/monza_rb/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_figures.py monza_rb $(B0_DIR)
+
+# Sign-off holds a variant to no tighter hold uncertainty or transition limit than the
+# locked limits give, so each b0 run's constraints, as it read them in every mode and
+# corner, are checked for b0's 10 ps and 110 ps here.
+define b0_limits
+	for sdc in $(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)/timing/$(mode)/$(corner)/effective.sdc)); do \
+		grep -qx "set_clock_uncertainty -hold 0.010000 clk" $$sdc && grep -qx "set_max_transition 0.110000 \[current_design\]" $$sdc \
+			|| { echo "b0 limits: $$sdc has not the b0 hold uncertainty and transition limit"; exit 1; }; \
+	done
+	@echo "b0 limits: 10 ps hold uncertainty and 110 ps transition read in every mode and corner of $(notdir $(1))"
+endef
+
+# whole b0 sign-off of each level, one at a time
+signoff-b0-slice: $(B0_DIR)/rb_slice/6_final.odb $(b0_slice_views)
+	$(SIGNOFF) run signoff/rb_slice.toml -D variant=b0 -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-b0
+	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-b0)
+
+signoff-b0-top: $(B0_DIR)/monza_rb/6_final.odb signoff-b0-slice
+	$(SIGNOFF) run signoff/monza_rb.toml -D variant=b0 -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-b0
+	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-b0)
