@@ -1,11 +1,14 @@
 #!/bin/bash
-# equiv.sh LEVEL STAGE: the netlist of a layout stage against the RTL
+# equiv.sh LEVEL STAGE [DATABASE]: the netlist of a layout stage against the RTL, or against
+# the netlist of another database of the level, such as the frozen layout of an eco.
+# SYNTH_STAGES names the synthesis folder that guides the proof against the RTL.
 set -euo pipefail
 level=$1
 stage=$2
+reference=${3:-}
 project=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$project/build}
-work=$(realpath -m "$build/$level/equiv")
+work=$(realpath -m "$build/$level/equiv${reference:+_netlist}")
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${THREADS:-4}
 
@@ -13,13 +16,19 @@ rm -rf "$work"
 mkdir -p "$work/in"
 cd "$project"
 
-# the layout's netlist
-cat > "$work/write.tcl" <<TCL
+# the layout's netlist, and the other database's in a session of its own
+write_netlist() {
+    cat > "$work/write_$2.tcl" <<TCL
 source flow/libraries.tcl
-read_db $build/$level/$stage.odb
-write_verilog $work/in/layout.v
+read_db $1
+write_verilog $work/in/$2.v
 TCL
-LEVEL=$level BUILD_DIR=$build laypnr -exit -no_init -threads "$threads" "$work/write.tcl" > "$work/write.log" 2>&1
+    LEVEL=$level BUILD_DIR=$build laypnr -exit -no_init -threads "$threads" "$work/write_$2.tcl" > "$work/write_$2.log" 2>&1
+}
+write_netlist "$build/$level/$stage.odb" layout
+if [ -n "$reference" ]; then
+    write_netlist "$reference" ref
+fi
 
 # slow-corner cells of both flavours, then the macros
 lib_files=()
@@ -29,6 +38,30 @@ for flavour in LVT SLVT; do
     done
 done
 lib_files+=("$libs/fakeregfile_64x64.lib" "$libs/fakeregfile_128x64.lib")
+
+# register by register against another netlist, scan included, and each slice a box by its view
+if [ -n "$reference" ]; then
+    if [ "$level" = monza_rb ]; then
+        lib_files+=("$(realpath "$build/rb_slice/rb_slice_ss.lib")")
+    fi
+    {
+        echo "input_paths: ['in/ref.v', 'in/layout.v']"
+        echo "verilog_design1_top: '$level'"
+        echo "verilog_design2_top: '$level'"
+        printf "liberty_files: [%s]\n" "$(printf "'%s', " "${lib_files[@]}" | sed 's/, $//')"
+        echo "registers: paired"
+        echo "clock: ['clk']"
+        echo "threads: $threads"
+        echo "budget_wall_s: 1200"
+        echo "report_json: 'report.json'"
+        echo "log_file: 'equiv.log'"
+    } > "$work/job.yaml"
+    cd "$work"
+    status=0
+    eqcheck --config job.yaml > run.log 2>&1 || status=$?
+    grep -h "Verdict" run.log || tail -5 run.log
+    exit $status
+fi
 
 # the reference, without the scan outputs that only the layout drives
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
@@ -49,7 +82,7 @@ rest = re.sub(r"output (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", rest, cou
 open(sys.argv[2], "w").write(head + sep + rest)
 PY
 
-cp -r "$build/$level/synth_stages" "$work/in/stages"
+cp -r "${SYNTH_STAGES:-$build/$level/synth_stages}" "$work/in/stages"
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
