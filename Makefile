@@ -52,6 +52,8 @@ check-bad-inputs:
 	grep -q "FAIL func ff hold_wns_ps" $(BUILD_DIR)/checks/check_flat_timing_bad.log
 	! python3 scripts/check_b0_count.py tests/cases/b0_count_bad rb_slice > $(BUILD_DIR)/checks/check_b0_count_bad.log
 	grep -q "FAIL rb_slice: .* of the cells changed" $(BUILD_DIR)/checks/check_b0_count_bad.log
+	! python3 scripts/check_b0_count.py tests/cases/b0_count_bad monza_rb --flat > $(BUILD_DIR)/checks/check_b0_count_top_bad.log
+	grep -q "FAIL monza_rb ff: PE input hold" $(BUILD_DIR)/checks/check_b0_count_top_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top

@@ -1,7 +1,5 @@
 # the B0 stepping's hold uncertainty and slew limit on a level's routed A0 layout at one
-# corner (CORNER_VIEW), and the repair that they call for, in a session that saves nothing.
-# Each corner takes a session of its own, as in sign-off: with both corners loaded, the port
-# budgets count from another register, 4 ps earlier at FF on the top's PE ports.
+# corner (CORNER_VIEW), and the repair that they call for, in a session that saves nothing
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set out $build/checks
@@ -9,15 +7,19 @@ file mkdir $out
 
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 read_db $build/$level/6_final.odb
+source $::env(PROJECT_DIR)/flow/parasitics.tcl
 
-# the layout mode, which holds the shift paths to hold as well, with B0's limits over A0's
+# The wires as sign-off extracts them (abstract.tcl), read before the constraints so that
+# the register that the port budgets count from is picked on extracted delays, one corner
+# a session, as in sign-off. Read after them, the budgets counted from a register picked
+# on bare pins, 1 ps later at FF on the top's PE inputs.
+read_spef $out/$level.rcx.spef
+
+# the layout mode, which holds the shift paths to hold as well, with B0's limits
+set ::env(STEPPING) b0
 set ::clock_tree_built 1
 cd $::env(PROJECT_DIR)
 read_sdc constraints/$level.sdc
-set_clock_uncertainty -hold 10 [all_clocks]
-set_max_transition 110 [current_design]
-source $::env(PROJECT_DIR)/flow/parasitics.tcl
-read_spef $build/$level/6_final.spef
 
 set tag [string tolower $corner]
 set name b0_count_${level}_$tag
@@ -53,8 +55,18 @@ proc area {cells pattern} {
     return $sum
 }
 
+proc pe_input_hold {} {
+    set ports [get_ports -quiet {pe*_desc_credit pe*_part_data* pe*_part_keep* pe*_part_valid}]
+    set paths [find_timing_paths -from $ports -path_delay min -group_path_count 1]
+    if {![llength $paths]} {
+        error "b0 count: no hold path from the PE inputs"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
 proc report_timing {figures stepping} {
     puts $figures [format "hold_wns_ps_$stepping %.1f" [worst_slack -min]]
+    puts $figures [format "hold_pe_inputs_ps_$stepping %.1f" [pe_input_hold]]
     puts $figures "hold_violations_$stepping [sta::endpoint_violation_count min]"
     puts $figures "transition_violations_$stepping [transition_violations $::out/${::name}_transitions_$stepping.txt]"
     puts $figures [format "setup_wns_ps_$stepping %.1f" [worst_slack -max]]

@@ -2,13 +2,21 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 
 .PHONY: flat-timing b0-count b0-count-slice b0-count-top
 
-# the top with its slices flat, and beside it the top on the slice's timing view and the
-# slice alone, each mode, corner and view in a session of its own
-flat_timing_views = flat monza_rb rb_slice
+# each routed level's wires as sign-off extracts them, which OpenROAD writes from the DEF
+$(CHECKS_DIR)/%.rcx.spef: $(BUILD_DIR)/%/6_final.def $(PROJECT_DIR)/flow/abstract.tcl
+	mkdir -p $(CHECKS_DIR)
+	LEVEL=$* STAGE=6_final BUILD_DIR=$(BUILD_DIR) RCX_SPEF=$@ $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/abstract.tcl \
+		> $(CHECKS_DIR)/$*.rcx.log 2>&1 || (tail -20 $(CHECKS_DIR)/$*.rcx.log; rm -f $@; false)
+
+level_parasitics = $(CHECKS_DIR)/rb_slice.rcx.spef $(CHECKS_DIR)/monza_rb.rcx.spef
+
+# the top on the slice's timing view, then flat with the reference register that the
+# top picked, and the slice alone, each mode, corner and view in a session of its own
+flat_timing_views = monza_rb flat rb_slice
 flat_timing_modes = func shift
 flat_timing_corners = SS FF
 
-flat-timing: | final-slice final-top
+flat-timing: $(level_parasitics) | final-slice final-top
 	mkdir -p $(CHECKS_DIR)
 	set -e; for mode in $(flat_timing_modes); do for corner in $(flat_timing_corners); do for view in $(flat_timing_views); do \
 		log=$(CHECKS_DIR)/flat_timing_$${view}_$${mode}_$$corner.log; \
@@ -18,7 +26,8 @@ flat-timing: | final-slice final-top
 	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(CHECKS_DIR) --modes $(flat_timing_modes)
 
 # B0's hold uncertainty and slew limit on each routed A0 level, and what their repair costs,
-# one corner a session
+# one corner a session. The top's PE input hold is held to flat timing's, so flat-timing
+# runs first.
 define b0_count
 	mkdir -p $(CHECKS_DIR)
 	set -e; for corner in SS FF; do \
@@ -26,13 +35,13 @@ define b0_count
 		CORNER_VIEW=$$corner DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 			$(call layout_script,$(1),6_final,b0_count) > $$log 2>&1 || (tail -20 $$log; false); \
 	done
-	python3 $(PROJECT_DIR)/scripts/check_b0_count.py $(CHECKS_DIR) $(1)
+	python3 $(PROJECT_DIR)/scripts/check_b0_count.py $(CHECKS_DIR) $(1) $(2)
 endef
 
-b0-count-slice: | final-slice
+b0-count-slice: $(CHECKS_DIR)/rb_slice.rcx.spef | final-slice
 	$(call b0_count,rb_slice)
 
-b0-count-top: | final-top
-	$(call b0_count,monza_rb)
+b0-count-top: $(CHECKS_DIR)/monza_rb.rcx.spef | final-top
+	$(call b0_count,monza_rb,--flat)
 
 b0-count: b0-count-slice b0-count-top

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Hold the B0 repair of each routed level to its caps on changed cells and hold buffers.
 
-Usage: check_b0_count.py CHECKS_DIR LEVEL [LEVEL ...]
+Usage: check_b0_count.py CHECKS_DIR LEVEL [LEVEL ...] [--flat]
+
+With --flat, the top's hold from the PE inputs at FF is also held to flat timing's.
 """
 
 import argparse
@@ -13,6 +15,11 @@ CHANGED_SHARE_MAX_PCT = 5.0
 HOLD_BUFFER_AREA_MAX_PCT = 10.0
 CORNERS = ("ss", "ff")
 CHANGES = ("added_cells", "removed_cells", "resized_cells", "moved_cells")
+
+# B0's hold uncertainty over A0's (constraints/clock.sdc), and how far the B0 count may
+# read the PE inputs from flat timing once that is allowed for
+HOLD_UNCERTAINTY_STEP_PS = 5.0
+PE_INPUT_HOLD_AGREEMENT_PS = 1.0
 
 
 def read_figures(path, level, corner):
@@ -44,7 +51,8 @@ def judge(corners, level):
         print(
             f"check_b0_count: {level} {corner} A0 under B0: "
             f"{get(figures, 'hold_violations_a0'):.0f} hold endpoints (worst {get(figures, 'hold_wns_ps_a0'):.1f} ps), "
-            f"{get(figures, 'transition_violations_a0'):.0f} pins over the transition limit"
+            f"{get(figures, 'transition_violations_a0'):.0f} pins over the transition limit, "
+            f"PE inputs {get(figures, 'hold_pe_inputs_ps_a0'):.1f} ps"
         )
 
     # both corners start from the same layout
@@ -89,7 +97,8 @@ def judge(corners, level):
         verdict = "ok" if hold == 0 and transitions == 0 and setup >= 0 else "FAIL"
         print(
             f"check_b0_count: {level} {corner} after the repair: {hold:.0f} hold endpoints "
-            f"(worst {get(figures, 'hold_wns_ps_b0'):.1f} ps), {transitions:.0f} pins over the transition limit, "
+            f"(worst {get(figures, 'hold_wns_ps_b0'):.1f} ps, PE inputs {get(figures, 'hold_pe_inputs_ps_b0'):.1f} ps), "
+            f"{transitions:.0f} pins over the transition limit, "
             f"setup {setup:.1f} ps {verdict}"
         )
         if verdict != "ok":
@@ -97,10 +106,33 @@ def judge(corners, level):
     return failures
 
 
+def against_flat(checks, figures):
+    """The top's PE input hold at FF under B0 against flat timing's under A0."""
+    path = os.path.join(checks, "flat_timing_flat_func_ff.txt")
+    flat = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2 and words[0] == "hold_pe_inputs_ps":
+                flat = float(words[1])
+    if flat is None or not math.isfinite(flat):
+        raise ValueError(f"{path} gives no hold from the PE inputs")
+    count = get(figures, "hold_pe_inputs_ps_a0") + HOLD_UNCERTAINTY_STEP_PS
+    verdict = "ok" if abs(count - flat) <= PE_INPUT_HOLD_AGREEMENT_PS else "FAIL"
+    print(
+        f"check_b0_count: monza_rb ff PE input hold {count:.1f} ps at A0's uncertainty, "
+        f"{flat:.1f} ps flat, within {PE_INPUT_HOLD_AGREEMENT_PS} ps {verdict}"
+    )
+    if verdict != "ok":
+        return [f"monza_rb ff: PE input hold {count - flat:+.1f} ps apart from flat timing"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("checks")
     parser.add_argument("levels", nargs="+")
+    parser.add_argument("--flat", action="store_true")
     options = parser.parse_args()
 
     failures = []
@@ -116,7 +148,9 @@ def main():
             continue
         try:
             failures += judge(corners, level)
-        except ValueError as error:
+            if options.flat and level == "monza_rb":
+                failures += against_flat(options.checks, corners["ff"])
+        except (OSError, ValueError) as error:
             failures.append(f"{level}: {error}")
 
     for failure in failures:
