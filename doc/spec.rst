@@ -408,7 +408,7 @@ The measured count takes every wire west of the slices, the channel included, at
      - 2,061
      - 47%
 
-The worst cut should use no more than about half of the free tracks, because the rest serve the local nets of the cells under it and the vias to the horizontal layers. With 60.6 free tracks a micron, 966 wires need at least 32 um. With the slices' chains on ports of their own (run 015), the worst cut carries 857 wires, 42% of the free tracks.
+The worst cut should use no more than about half of the free tracks, because the rest serve the local nets of the cells under it and the vias to the horizontal layers. With 60.6 free tracks a micron, 966 wires need at least 32 um. With the slices' chains on ports of their own (run 015), the worst cut carries 845 wires, 41% of the free tracks.
 
 The cells set a similar width. Of the top's cells in run 014, 3,016 um\ :sup:`2` (73%) lie within one slice height (85 um) of the middle, next to the ingress and results pins, and fill those rows to 50% (54% north of the middle), against a placement density of 55%. At 55% they need 32.4 um of rows. The rows reach 1.86 um into the channel, up to the slices' 2 um row halo, so the column must be at least 30.5 um wide. A narrower column spreads these cells further along it, which lengthens the root's paths.
 
@@ -455,7 +455,7 @@ A slice is 296 rows (79.92 um) tall, which sets the block's height, and as wide 
 
    core area = (A\ :sub:`s` x g + A\ :sub:`m`) / 0.536
 
-The growth is run 014's, from 5,690 um\ :sup:`2` of scan netlist to 6,380 um\ :sup:`2` of cells and taps on the routed layout (g = 1.12). The core is sized for 53.6% instead of the 54% that the requirements set, because B0 freezes the outline and then adds cells. Sized at exactly 54%, the same netlist would read 53.96 to 54.06% on the routed layout, on the edge of the window of 50 to 54% that the layout checks hold it to. Run 015 grew by 1.125 and reads 53.8%, which leaves 35 um\ :sup:`2` below 54%, room for about 480 buffers of the smallest drive (BUFx2, 0.073 um\ :sup:`2`). B0's count on run 014 changes 7 cells.
+The growth is run 014's, from 5,690 um\ :sup:`2` of scan netlist to 6,380 um\ :sup:`2` of cells and taps on the routed layout (g = 1.12). The core is sized for 53.6% instead of the 54% that the requirements set, because B0 freezes the outline and then adds cells. Sized at exactly 54%, the same netlist would read 53.96 to 54.06% on the routed layout, on the edge of the window of 50 to 54% that the layout checks hold it to. Run 015 grew by 1.12 and reads 53.6%, which leaves 53 um\ :sup:`2` below 54%, room for about 730 buffers of the smallest drive (BUFx2, 0.073 um\ :sup:`2`). The B0 ECO adds 29 cells and reads 53.7% (run 016).
 
 The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36 x 33.6 um, 1,779 um\ :sup:`2` in all. The FIFO macros sit toward the west edge and the merge macros toward the east edge, in back-to-back pairs flush with the north and south edges, each with its pin edge facing the logic that drives it. The band across the middle stays free of macros for the 256-bit beat path and the PE paths. An 18 um strip between each macro column and the outline keeps the port registers near their pins, and keeps the row pieces there above the 14 um below which they get no tap.
 
@@ -470,7 +470,7 @@ The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36
      - 5,662 um\ :sup:`2`
    * - cells, taps and macros, routed
      - 8,159 um\ :sup:`2`
-     - 8,147 um\ :sup:`2`
+     - 8,129 um\ :sup:`2`
    * - core
      - 192.89 x 79.92 um
      - 189.59 x 79.92 um
@@ -479,14 +479,14 @@ The macros are four FIFO macros of 8.36 x 28.0 um and three merge macros of 8.36
      - 190.67 x 81.00 um, 15,445 um\ :sup:`2`
    * - utilization, routed
      - 52.9%
-     - 53.8%
+     - 53.6%
 
 Run 014's own routed area at 53.6% gives a core of 190.46 um and a die of 191.54 x 81.00 um (15,515 um\ :sup:`2`). The slice's limit of 15,550 um\ :sup:`2` holds either.
 
 Routing layers and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Slices route signals on M1 to M6 and the top on M1 to M7, with the router starting at M2 above the cells' own M1 pins and rails. A slice's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are its supply pins. The top's grid lands M8 and M9 on them and feeds the top column down to M1. The 3% IR-drop limit is shared out as 2.25% for the top, from the chip's bumps to the slice pins, and 0.75% for the slice, from its pins to its cells, because the two drops add.
+Slices route signals on M1 to M6 and the top on M1 to M7, with the router starting at M2 above the cells' own M1 pins and rails. A slice's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are its supply pins. The bands between the outer macro columns and the slice's edges, where the port registers sit on row pieces fed from one side, get M5 straps at half the pitch: without them the first 53.6% slice dropped 0.84% on VDD at a clock leaf buffer east of the merge macros, and with them 0.37% (run 015). The top's grid lands M8 and M9 on them and feeds the top column down to M1. The 3% IR-drop limit is shared out as 2.25% for the top, from the chip's bumps to the slice pins, and 0.75% for the slice, from its pins to its cells, because the two drops add.
 
 The block is fed from a bump array over its whole area, VDD and VSS alternating in both directions at a pitch of 45 um, the first bump VDD at (22.5, 22.5) um, each with a 20 um pad on the M9 straps of its net. The top's drop grows with the power density times the square of the pitch between bumps of one net. The measured density is 1.85 W/mm\ :sup:`2` (292 mW over 0.158 mm\ :sup:`2`, run 013), below the 3 W/mm\ :sup:`2` for which the pitch was chosen. The top's drop from this map is 1.42% on VDD and 1.37% on VSS (run 014). The integration notes state the map for the package plan, and ``scripts/bump_sources.py`` turns it into sign-off's feed points on the routed M9 straps.
 
@@ -495,7 +495,7 @@ Slice port budgets
 
 The slice is timed alone, with a budget outside each port that the top must meet on its side.
 
-The slice's west ports face the spine's tap registers, which sit in the top column beside the slice, within about 40 um of the slice's pins. A tap register's clock-to-output and that wire take under 150 ps at SS, so these ports keep 300 ps outside. A PE port has the block's 470 ps beyond the top's port buffer in the strip, and the slice keeps 40 ps more for that buffer and the strip's wire, 510 ps outside. At SS an input buffer, which drives only the strip's wire and the slice pin, takes about 25 ps. An output buffer drives the block's 10 fF load and takes 45 to 50 ps as a BUFx2, so the PE outputs need up to 10 ps of the slice's own slack as well. The top's sign-off times these paths whole, through the slice's timing view. A scan port has the block's 590 ps beyond the top's port buffer on the west edge, and the buffer and about 40 um of wire across the column take up to 60 ps at SS, so the slice keeps 650 ps outside. At 300 ps the path from a slice flip-flop to ``scan_out`` could take 841 ps inside the slice, where the block's 590 ps leave about 490 ps. The budgets hold in ``func`` and in the layout mode that repair uses. In ``shift`` every port has half the period outside.
+The slice's west ports face the spine's tap registers, which sit in the top column beside the slice, within about 40 um of the slice's pins. A tap register's clock-to-output and that wire take under 150 ps at SS, so these ports keep 300 ps outside. A PE port has the block's 470 ps beyond the top's port buffer in the strip. At SS an input buffer, which drives only the strip's wire and the slice pin, takes about 25 ps, and an output buffer, which drives the block's 10 fF load, takes 45 to 50 ps as a BUFx2. With 10 ps for the strip's wire the slice keeps 530 ps outside its PE ports. The top's sign-off times these paths whole, through the slice's timing view. A scan port has the block's 590 ps beyond the top's port buffer on the west edge, and the buffer and about 40 um of wire across the column take up to 60 ps at SS, so the slice keeps 650 ps outside. At 300 ps the path from a slice flip-flop to ``scan_out`` could take 841 ps inside the slice, where the block's 590 ps leave about 490 ps. The budgets hold in ``func`` and in the layout mode that repair uses. In ``shift`` every port has half the period outside.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +507,8 @@ The slice's west ports face the spine's tap registers, which sit in the top colu
      - 0 to 300 ps
      - 841 ps
    * - ``pe_*``
-     - 0 to 510 ps
-     - 631 ps
+     - 0 to 530 ps
+     - 611 ps
    * - ``scan_in``, ``scan_out``
      - 0 to 650 ps
      - 491 ps
