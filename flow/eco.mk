@@ -6,8 +6,12 @@ B0_DIR = $(BUILD_DIR)/b0
 .PHONY: eco-b0-slice eco-b0-top abstract-b0-slice equiv-b0-slice equiv-b0-top
 .PHONY: figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top
 
+# the top's scan inputs into the slices, which the eco holds with the top's port margin
+eco_hold_inputs_monza_rb = scan_in*
+
 # a layout script on a level's b0 database, with the b0 constraints
 b0_script = LEVEL=$(1) STAGE=6_final BUILD_DIR=$(B0_DIR) A0_BUILD_DIR=$(BUILD_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+	ECO_HOLD_MARGIN_INPUTS="$(eco_hold_inputs_$(1))" \
 	STEPPING=b0 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_RUN) $(PROJECT_DIR)/flow/$(2).tcl
 
 # the stock flow's GDS merge of a b0 DEF, which at the top takes the b0 slice's GDS and LEF
@@ -57,6 +61,17 @@ $(b0_slice_views) &: $(B0_DIR)/rb_slice/6_final.odb $(PROJECT_DIR)/flow/abstract
 eco-b0-top: $(B0_DIR)/monza_rb/6_final.odb
 $(B0_DIR)/monza_rb/6_final.odb: $(BUILD_DIR)/monza_rb/6_final.odb $(call eco_inputs,monza_rb) $(b0_slice_views)
 	$(call eco_b0,monza_rb)
+
+# the b0 block's own abstract and timing views for the chip, on the b0 slice's views
+b0_top_views = $(addprefix $(B0_DIR)/monza_rb/monza_rb,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: abstract-b0-top
+abstract-b0-top: $(b0_top_views)
+$(b0_top_views) &: $(B0_DIR)/monza_rb/6_final.odb $(b0_slice_views) $(PROJECT_DIR)/flow/abstract.tcl
+	for corner in SS TT FF; do \
+		CORNER_VIEW=$$corner $(call b0_script,monza_rb,abstract) > $(B0_DIR)/monza_rb/monza_rb_$$corner.log 2>&1 \
+			|| (tail -20 $(B0_DIR)/monza_rb/monza_rb_$$corner.log; false); \
+	done
 
 # each b0 netlist against the frozen a0 database, register by register, and against the RTL
 define equiv_b0

@@ -59,6 +59,17 @@ foreach name {HOLD_MARGIN_PS HOLD_MARGIN_INPUTS HOLD_MARGIN_OUTPUTS} {
         set ::env($name) [flow_setting $name]
     }
 }
+
+# inputs that only the eco holds with that margin. Its two corners share one reference
+# register for the port budgets, which at FF stood 3 ps from the one that sign-off picks,
+# and the top's scan inputs into the slices then passed here and missed in sign-off.
+if {[info exists ::env(ECO_HOLD_MARGIN_INPUTS)] && $::env(ECO_HOLD_MARGIN_INPUTS) ne ""} {
+    set inputs {}
+    if {[info exists ::env(HOLD_MARGIN_INPUTS)]} {
+        set inputs $::env(HOLD_MARGIN_INPUTS)
+    }
+    set ::env(HOLD_MARGIN_INPUTS) [concat $inputs $::env(ECO_HOLD_MARGIN_INPUTS)]
+}
 if {[info exists ::env(HOLD_MARGIN_PS)]} {
     source $::env(PROJECT_DIR)/flow/port_margin.tcl
 }
