@@ -13,29 +13,29 @@ Levels
      - module
      - instances
      - requirements' estimate
-     - synthesis cells (run 014)
-     - placed cells (run 014)
+     - synthesis cells (run 015)
+     - placed cells (run 015)
      - SRAMs
    * - top
      - ``monza_rb``
      - 1
      - 15,000 cells
-     - 15,525
-     - 24,300
+     - 15,562
+     - 24,018
      - none of its own
    * - slice
      - ``rb_slice``
      - ``u_slice0`` (north) to ``u_slice7`` (south)
      - 26,000 cells
-     - 35,165
-     - 41,878
+     - 34,782
+     - 41,198
      - 7 (4 FIFO, 3 merge)
    * - block
      - 
      - 
      - 223,000 placed cells, 64 SRAMs
-     - 296,845
-     - 359,324
+     - 293,751
+     - 353,602
      - 56
 
 Placed cells are the standard cells of the routed layout without fill, decap and taps.
@@ -45,7 +45,7 @@ Planned size
 
 The block has 56 SRAMs where the requirements estimate 64, because each slice has three merge banks instead of four (see Bank count). Two banks reach only 7,074 descriptors a kcycle in the workload, below the 7,600 that one descriptor a cycle a slice needs, and no queue depth mends that. Four banks add 4,852 cells a slice and no throughput.
 
-The cell counts are larger than the estimate at both levels. The slice's merge banks keep their queues, row numbers and forwarding copies in flip-flops, and each of the slice's 8,405 flip-flops needs an inverter behind its QN-only output. Placement adds 19% to the slice and 57% to the top. In the top the difference is mostly buffers: 4,020 hold buffers, 3,880 repair buffers on the spine and result nets, which run up to 340 um along the column, 432 clock buffers and 418 port buffers (run 014). The port buffers of the PE ports and of the slices' scan ports (see Port strip and Scan and clock gating) add 1,904 cells to the top, which has 25,812 placed cells in run 015. These are the sizes that the function needs, with nothing added or left out to meet the estimate. The ``cells`` limits of the sign-off configuration (52,000 a slice and 30,000 for the top, at synthesis) are unchanged.
+The cell counts are larger than the estimate at both levels. The slice's merge banks keep their queues, row numbers and forwarding copies in flip-flops, and each of the slice's 8,405 flip-flops needs an inverter behind its QN-only output. Placement adds 18% to the slice and 54% to the top (run 015). In the top the difference is mostly buffers, in run 014: 4,020 hold buffers, 3,880 repair buffers on the spine and result nets, which run up to 340 um along the column, 432 clock buffers and 418 port buffers (run 014). The port buffers of the PE ports and of the slices' scan ports (see Port strip and Scan and clock gating) add 1,904 cells to the top, which has 24,018 placed cells in run 015. These are the sizes that the function needs, with nothing added or left out to meet the estimate. The ``cells`` limits of the sign-off configuration (52,000 a slice and 30,000 for the top, at synthesis) are unchanged.
 
 Clocks, reset and modes
 -----------------------

@@ -14,3 +14,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,monza_rb,final,0.1661,0.000,0.0019,0,0,4090.4,slice views of 013; hold at FF +1.9 ps; sign-off fails shift hold on rst_n
 014,rb_slice,final,0.0768,0.000,0.0091,0,0,6313.6,merge and FIFO macros with M5 straps at 2.7 um and M7 pins at 5.4 um; IR 0.46% VDD and 0.51% VSS
 014,monza_rb,final,0.1124,0.000,0.0054,0,0,4151.5,rst_n timed in the layout mode so that hold repair covers shift; IR from the bump map 1.42%
+015,rb_slice,final,0.0714,0.000,0.0080,0,0,6283.8,core sized for 53.6%; half-pitch M5 straps beside the macro columns; PE budget 530 ps; sign-off setup +79.3 ps and hold +7.7 ps; IR 0.37%
+015,monza_rb,final,0.0438,0.000,0.0080,0,0,4067.6,port strip with 1840 PE buffers; 36 scan chains; final hold repair keeps to the misses (3.8% hold buffers); sign-off setup +57.0 ps and hold +2.1 ps
+016,rb_slice,b0,0.0714,0.000,0.0030,0,0,6285.9,B0 ECO on run 015: 29 cells added for 110 ps transition; sign-off hold +2.7 ps with 10 ps uncertainty
+016,monza_rb,b0,0.0438,0.000,0.0030,0,0,4078.5,B0 ECO on run 015 with the B0 slice views: 148 cells added (31 hold buffers); scan_in held with the top's port margin
