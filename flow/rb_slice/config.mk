@@ -32,6 +32,6 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rb_slice/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
