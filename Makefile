@@ -8,6 +8,7 @@ include flow/reset_sim.mk
 include flow/checks.mk
 include flow/floorplan_check.mk
 include flow/eco.mk
+include flow/view_check.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -54,6 +55,8 @@ check-bad-inputs:
 	grep -q "FAIL rb_slice: .* of the cells changed" $(BUILD_DIR)/checks/check_b0_count_bad.log
 	! python3 scripts/check_b0_count.py tests/cases/b0_count_bad monza_rb --flat > $(BUILD_DIR)/checks/check_b0_count_top_bad.log
 	grep -q "FAIL monza_rb ff: PE input hold" $(BUILD_DIR)/checks/check_b0_count_top_bad.log
+	! python3 scripts/check_views.py tests/cases/views_bad --levels rb_slice --corners SS > $(BUILD_DIR)/checks/check_views_bad.log
+	grep -q "FAIL rb_slice a0 ss clock_port: hold of pe_part_valid is 5.00 ps optimistic" $(BUILD_DIR)/checks/check_views_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
@@ -71,18 +74,89 @@ bumps: final-top
 	python3 scripts/bump_sources.py $(BUILD_DIR)/monza_rb/final.def $(BUMP_MAP) --output signoff/monza_rb.bumps.toml
 	git diff --exit-code signoff/monza_rb.bumps.toml
 
-# views of both levels for the chip
+# views of both steppings for the chip, taken from the routed layouts and their whole
+# sign-off runs. Nothing is rebuilt here. A missing file fails, and every GDS, DEF and
+# slice view handed over must be the one that its sign-off run judged, by checksum.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-handoff: final-slice abstract-slice final-top abstract-top
-	mkdir -p $(HANDOFF_DIR)
-	for level in rb_slice monza_rb; do \
-		cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
-		cp $(BUILD_DIR)/$$level/6_final.v $(HANDOFF_DIR)/$$level.v; \
-		cp $(BUILD_DIR)/$$level/6_final.spef $(HANDOFF_DIR)/$$level.spef; \
-		cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$${level}_*.lib $(HANDOFF_DIR)/; \
-		cp constraints/$$level.sdc $(HANDOFF_DIR)/; \
+HANDOFF_VERDICTS ?= PASS
+
+# REPORT FILE..: the run's verdict, and each file against the checksum that the run took of it
+handoff_judged = python3 -c 'import hashlib, json, os, sys; \
+	report = json.load(open(sys.argv[1])); \
+	verdict = "PARTIAL" if report["not_run"] else report["verdict"]; \
+	key = lambda path: "build/" + os.path.relpath(path, "$(BUILD_DIR)"); \
+	stale = [path for path in sys.argv[2:] if report["inputs"].get(key(path)) != hashlib.sha256(open(path, "rb").read()).hexdigest()]; \
+	print("handoff: %s %s, %d files as judged" % (report["name"], verdict, len(sys.argv) - 2 - len(stale))); \
+	sys.exit("handoff: %s says %s" % (sys.argv[1], verdict) if verdict not in "$(HANDOFF_VERDICTS)".split() \
+		else "handoff: %s judged other %s" % (sys.argv[1], ", ".join(stale)) if stale else None)'
+
+# STEPPING LAYOUTS RUN_SUFFIX. The block's own views are read by no sign-off run, so they
+# are held only to be newer than the block's database. The eco freezes the scan chains,
+# so both steppings take the chain lists of the a0 stitch.
+define handoff_stepping
+	$(handoff_judged) $(BUILD_DIR)/signoff/rb_slice$(3)/report.json $(addprefix $(2)/rb_slice/,final.def final.gds)
+	$(handoff_judged) $(BUILD_DIR)/signoff/monza_rb$(3)/report.json $(addprefix $(2)/monza_rb/,final.def final.gds) \
+		$(addprefix $(2)/rb_slice/,final.gds rb_slice.lef rb_slice_ss.lib rb_slice_tt.lib rb_slice_ff.lib)
+	for view in monza_rb.lef monza_rb_ss.lib monza_rb_tt.lib monza_rb_ff.lib; do \
+		test $(2)/monza_rb/$$view -nt $(2)/monza_rb/6_final.odb \
+			|| { echo "handoff: $(2)/monza_rb/$$view is missing or older than its layout"; exit 1; }; \
 	done
-	cp constraints/clock.sdc constraints/scan.sdc $(HANDOFF_DIR)/
+
+	mkdir -p $(addprefix $(HANDOFF_DIR)/$(1).part/,gds lef lib netlist scan spef sdc/effective signoff)
+	set -e; for level in rb_slice monza_rb; do \
+		run=$(BUILD_DIR)/signoff/$$level$(3); \
+		cp $(2)/$$level/final.gds $(HANDOFF_DIR)/$(1).part/gds/$$level.gds; \
+		cp $(2)/$$level/$$level.lef $(HANDOFF_DIR)/$(1).part/lef/; \
+		cp $(2)/$$level/$${level}_ss.lib $(2)/$$level/$${level}_tt.lib $(2)/$$level/$${level}_ff.lib $(HANDOFF_DIR)/$(1).part/lib/; \
+		cp $$run/layout/final.v $(HANDOFF_DIR)/$(1).part/netlist/$$level.v; \
+		cp $(BUILD_DIR)/$$level/scan_chains.txt $(HANDOFF_DIR)/$(1).part/scan/$${level}_chains.txt; \
+		cmp $$run/parasitics/SS.spef $$run/parasitics/TT.spef; \
+		cmp $$run/parasitics/SS.spef $$run/parasitics/FF.spef; \
+		cp $$run/parasitics/SS.spef $(HANDOFF_DIR)/$(1).part/spef/$${level}_nominal_rc.spef; \
+		cp $(PROJECT_DIR)/constraints/$$level.sdc $(HANDOFF_DIR)/$(1).part/sdc/; \
+		for mode in func shift; do \
+			for corner in SS:ss TT:tt FF:ff; do \
+				cp $$run/timing/$$mode/$${corner%:*}/effective.sdc \
+					$(HANDOFF_DIR)/$(1).part/sdc/effective/$${level}_$${mode}_$${corner#*:}.sdc; \
+			done; \
+		done; \
+		cp $$run/report.json $(HANDOFF_DIR)/$(1).part/signoff/$$level.json; \
+	done
+	cp $(PROJECT_DIR)/constraints/clock.sdc $(PROJECT_DIR)/constraints/scan.sdc $(HANDOFF_DIR)/$(1).part/sdc/
+endef
+
+# the eco script, its log and both proofs of each b0 level: against the frozen a0 netlist and against the RTL
+define handoff_eco
+	mkdir -p $(HANDOFF_DIR)/b0.part/eco
+	cp $(PROJECT_DIR)/flow/eco_b0.tcl $(HANDOFF_DIR)/b0.part/eco/
+	set -e; for level in rb_slice monza_rb; do \
+		for proof in equiv_netlist:a0 equiv:rtl; do \
+			result=$(B0_DIR)/$$level/$${proof%:*}; \
+			test $$result/report.json -nt $(B0_DIR)/$$level/6_final.odb \
+				|| { echo "handoff: $$result/report.json is missing or older than the b0 layout"; exit 1; }; \
+			python3 -c 'import json, sys; proof = json.load(open(sys.argv[1])); sys.exit(proof["verdict"] != "EQUIVALENT" or proof["exit_code"] != 0)' \
+				$$result/report.json || { echo "handoff: $$result/report.json does not prove $$level equivalent"; exit 1; }; \
+			cp $$result/report.json $(HANDOFF_DIR)/b0.part/eco/$${level}_$${proof#*:}.json; \
+			cp $$result/run.log $(HANDOFF_DIR)/b0.part/eco/$${level}_$${proof#*:}.log; \
+		done; \
+		cp $(B0_DIR)/$$level/eco_b0.log $(HANDOFF_DIR)/b0.part/eco/$${level}_eco.log; \
+	done
+endef
+
+# STEPPING: checksums of all that the folder holds, then the folder under its own name
+define handoff_manifest
+	cd $(HANDOFF_DIR)/$(1).part && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	mv $(HANDOFF_DIR)/$(1).part $(HANDOFF_DIR)/$(1)
+	@echo "handoff: $(HANDOFF_DIR)/$(1), $$(wc -l < $(HANDOFF_DIR)/$(1)/MANIFEST) files"
+endef
+
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_stepping,a0,$(BUILD_DIR),)
+	$(call handoff_manifest,a0)
+	$(call handoff_stepping,b0,$(B0_DIR),-b0)
+	$(handoff_eco)
+	$(call handoff_manifest,b0)
 
 # whole sign-off of each level, one at a time, since one run can take 36 GB
 signoff-slice: final-slice abstract-slice
@@ -95,5 +169,17 @@ signoff-top: final-top signoff-slice bumps
 scan-sim-slice reset-x-slice: | final-slice
 reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad check-floorplan-top: | final-slice final-top
 
-# every level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top
+# every level from a clean checkout to GDS, both steppings, the sign-off command and the
+# project's own checks
+signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count \
+	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
+	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
+	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0
+
+# the release bars on every level and stepping, once make signoff has passed; an open item fails
+.PHONY: release
+release: signoff
+	$(SIGNOFF) run signoff/rb_slice.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice.release
+	$(SIGNOFF) run signoff/rb_slice.toml -D variant=b0 --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-b0.release
+	$(SIGNOFF) run signoff/monza_rb.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb.release
+	$(SIGNOFF) run signoff/monza_rb.toml -D variant=b0 --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-b0.release
