@@ -44,6 +44,7 @@ check-bad-inputs:
 	grep -q "FAIL scan ports: scan_out\[6\] .* outside u_slice1" $(BUILD_DIR)/check_floorplan_top_bad.log
 	grep -q "FAIL PE ports: pe0_part_ready has u_slice0 pe_part_ready on its net, not one buffer" $(BUILD_DIR)/check_floorplan_top_bad.log
 	grep -q "FAIL strip: 1 of 3 row pieces have no tap" $(BUILD_DIR)/check_floorplan_top_bad.log
+	grep -q "FAIL PE ports: pe3_part_valid: buffer pe_buffer_3 does not reach u_slice3 pe_part_valid" $(BUILD_DIR)/check_floorplan_top_bad.log
 	! python3 scripts/check_figures.py rb_slice tests/cases/figures_bad > $(BUILD_DIR)/check_figures_bad.log
 	grep -q "rb_slice fails" $(BUILD_DIR)/check_figures_bad.log
 	! python3 scripts/bump_sources.py tests/cases/bump_sources_bad.def $(BUMP_MAP) > $(BUILD_DIR)/bump_sources_bad.log

@@ -388,6 +388,7 @@ def check_port_buffers(design, sizes, target, failures, notes):
     good = 0
     worst_x = 0.0
     worst_y = 0.0
+    held = 0
     faults = []
     for pin, (_, point) in sorted(design["pins"].items()):
         match = re.fullmatch(r"pe(\d+)_(.+)", pin)
@@ -404,9 +405,25 @@ def check_port_buffers(design, sizes, target, failures, notes):
             continue
         buffer, buffer_pin = others[0]
         inner = net_of.get((buffer, "Y" if buffer_pin == "A" else "A"))
+
+        # hold buffers that repair adds behind an input's buffer must stand in the strip too
+        box = boxes.get(int(match.group(1)))
+        behind = []
+        while buffer_pin == "A" and (slice_name, slice_pin) not in design["nets"].get(inner, []) and len(behind) < 4:
+            loads = [(owner, name) for owner, name in design["nets"].get(inner, []) if (owner, name) != (behind[-1] if behind else buffer, "Y")]
+            if len(loads) != 1 or loads[0][1] != "A":
+                break
+            master_behind, location_behind = design["components"].get(loads[0][0], ("", None))
+            if not master_behind.startswith(("BUF", "HB")) or location_behind is None or box is None \
+                    or location_behind[0] < box[2] - 1e-3:
+                break
+            behind.append(loads[0][0])
+            inner = net_of.get((loads[0][0], "Y"))
         if (slice_name, slice_pin) not in design["nets"].get(inner, []):
             faults.append(f"{pin}: buffer {buffer} does not reach {slice_name} {slice_pin}")
             continue
+        if behind:
+            held += 1
         if location is None or point is None:
             faults.append(f"{pin}: buffer {buffer} or the pin is not placed")
             continue
@@ -415,7 +432,6 @@ def check_port_buffers(design, sizes, target, failures, notes):
         distance_y = abs(location[1] + height / 2 - point[1])
         worst_x = max(worst_x, distance_x)
         worst_y = max(worst_y, distance_y)
-        box = boxes.get(int(match.group(1)))
         if box is None:
             faults.append(f"{pin} has no slice {slice_name}")
         elif location[0] < box[2] - 1e-3:
@@ -431,7 +447,7 @@ def check_port_buffers(design, sizes, target, failures, notes):
     if ports == 0:
         failures.append("PE ports: none found")
     notes.append(f"{good} of {ports} PE ports buffered in the strip, at most {worst_x:.2f} um across "
-                 f"and {worst_y:.2f} um up or down from the pin")
+                 f"and {worst_y:.2f} um up or down from the pin, {held} with hold buffers behind in the strip")
 
 
 def check_strip(design, sizes, classes, target, failures, notes):

@@ -8,7 +8,7 @@ ROW ROW_column asap7sc7p5t 540 40000 N DO 150 BY 1 STEP 54 0 ;
 ROW ROW_strip_0 asap7sc7p5t 30540 74865 N DO 90 BY 1 STEP 54 0 ;
 ROW ROW_strip_1 asap7sc7p5t 30540 64865 N DO 90 BY 1 STEP 54 0 ;
 ROW ROW_strip_2 asap7sc7p5t 30540 55405 N DO 90 BY 1 STEP 54 0 ;
-COMPONENTS 26 ;
+COMPONENTS 28 ;
     - u_slice0 rb_slice + FIXED ( 10000 72000 ) N ;
     - u_slice1 rb_slice + FIXED ( 10000 62000 ) N ;
     - u_slice2 rb_slice + FIXED ( 10000 52000 ) N ;
@@ -28,11 +28,13 @@ COMPONENTS 26 ;
     - pe_buffer_0 BUFx2_ASAP7_75t_L + PLACED ( 34000 74865 ) N ;
     - pe_buffer_1 BUFx2_ASAP7_75t_L + PLACED ( 5000 64865 ) N ;
     - pe_buffer_2 BUFx2_ASAP7_75t_L + PLACED ( 34000 55405 ) N ;
+    - pe_buffer_3 BUFx2_ASAP7_75t_L + PLACED ( 34000 45405 ) N ;
+    - hold_3 BUFx2_ASAP7_75t_L + PLACED ( 5000 45405 ) N ;
     - tap_column TAPCELL_ASAP7_75t_L + FIXED ( 540 40000 ) N ;
     - tap_strip_0 TAPCELL_ASAP7_75t_L + FIXED ( 30540 74865 ) N ;
     - tap_strip_1 TAPCELL_ASAP7_75t_L + FIXED ( 30540 64865 ) N ;
 END COMPONENTS
-PINS 28 ;
+PINS 29 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 74000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 74500 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 75000 ) N ;
@@ -61,8 +63,9 @@ PINS 28 ;
     - pe0_part_ready + NET pe0_part_ready + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 35958 76000 ) N ;
     - pe1_desc_valid + NET pe1_desc_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 35958 65000 ) N ;
     - pe2_part_valid + NET pe2_part_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 35958 55000 ) N ;
+    - pe3_part_valid + NET pe3_part_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 35958 45000 ) N ;
 END PINS
-NETS 44 ;
+NETS 47 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_slice0 scan_in[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_slice0 scan_in[2] ) + USE SIGNAL ;
@@ -98,5 +101,8 @@ NETS 44 ;
     - pe1_desc_valid_slice ( u_slice1 pe_desc_valid ) ( pe_buffer_1 A ) + USE SIGNAL ;
     - pe2_part_valid ( PIN pe2_part_valid ) ( pe_buffer_2 A ) + USE SIGNAL ;
     - pe2_part_valid_slice ( pe_buffer_2 Y ) ( u_slice2 pe_part_valid ) + USE SIGNAL ;
+    - pe3_part_valid ( PIN pe3_part_valid ) ( pe_buffer_3 A ) + USE SIGNAL ;
+    - pe3_part_valid_held ( pe_buffer_3 Y ) ( hold_3 A ) + USE SIGNAL ;
+    - pe3_part_valid_slice ( hold_3 Y ) ( u_slice3 pe_part_valid ) + USE SIGNAL ;
 END NETS
 END DESIGN
