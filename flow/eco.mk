@@ -111,3 +111,41 @@ signoff-b0-slice: $(B0_DIR)/rb_slice/6_final.odb $(b0_slice_views)
 signoff-b0-top: $(B0_DIR)/monza_rb/6_final.odb signoff-b0-slice
 	$(SIGNOFF) run signoff/monza_rb.toml -D variant=b0 -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-b0
 	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-b0)
+
+# The project's own checks on the b0 layouts. Each runs as on a0, with the b0 netlists,
+# databases and views and the b0 constraints, and keeps its results under B0_DIR. The eco
+# freezes the scan chains, so the shift runs take the chain lists of the a0 stitch.
+.PHONY: flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top
+
+$(B0_DIR)/checks/%.rcx.spef: $(B0_DIR)/%/6_final.odb $(PROJECT_DIR)/flow/abstract.tcl
+	mkdir -p $(B0_DIR)/checks
+	LEVEL=$* STAGE=6_final BUILD_DIR=$(B0_DIR) RCX_SPEF=$@ $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/abstract.tcl \
+		> $(B0_DIR)/checks/$*.rcx.log 2>&1 || (tail -20 $(B0_DIR)/checks/$*.rcx.log; rm -f $@; false)
+
+# flat timing of the b0 top and slices at SS and FF with b0's 10 ps hold uncertainty, and
+# the b0 slice's views against it
+flat-timing-b0: $(B0_DIR)/checks/rb_slice.rcx.spef $(B0_DIR)/checks/monza_rb.rcx.spef $(b0_slice_views)
+	set -e; for mode in $(flat_timing_modes); do for corner in $(flat_timing_corners); do for view in $(flat_timing_views); do \
+		log=$(B0_DIR)/checks/flat_timing_$${view}_$${mode}_$$corner.log; \
+		TIMING_VIEW=$$view SIGNOFF_MODE=$$mode CORNER_VIEW=$$corner \
+			$(call b0_script,monza_rb,flat_timing) > $$log 2>&1 || (tail -20 $$log; false); \
+	done; done; done
+	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(B0_DIR)/checks --modes $(flat_timing_modes)
+
+b0_sim = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR)
+
+scan-sim-b0-slice: $(B0_DIR)/rb_slice/6_final.odb
+	$(b0_sim) scan-sim-slice SCAN_SIM_NETLIST=$(B0_DIR)/rb_slice/6_final.v \
+		SCAN_SIM_ORDER=$(BUILD_DIR)/rb_slice/scan_chains.txt SCAN_SIM_DIR=$(B0_DIR)/scan_sim
+
+scan-sim-b0-top: $(B0_DIR)/rb_slice/6_final.odb $(B0_DIR)/monza_rb/6_final.odb
+	$(b0_sim) scan-sim-top SCAN_SIM_TOP_NETLIST=$(B0_DIR)/monza_rb/6_final.v SCAN_SIM_SLICE_NETLIST=$(B0_DIR)/rb_slice/6_final.v \
+		SCAN_SIM_TOP_ORDER=$(BUILD_DIR)/monza_rb/scan_chains.txt SCAN_SIM_SLICE_ORDER=$(BUILD_DIR)/rb_slice/scan_chains.txt \
+		SCAN_SIM_TOP_DIR=$(B0_DIR)/scan_sim_top
+
+reset-x-b0-slice: $(B0_DIR)/rb_slice/6_final.odb
+	$(b0_sim) reset-x-slice RESET_SIM_SLICE_NETLIST=$(B0_DIR)/rb_slice/6_final.v RESET_SIM_DIR=$(B0_DIR)/reset_sim
+
+reset-x-b0-top: $(B0_DIR)/rb_slice/6_final.odb $(B0_DIR)/monza_rb/6_final.odb
+	$(b0_sim) reset-x-top RESET_SIM_TOP_NETLIST=$(B0_DIR)/monza_rb/6_final.v RESET_SIM_SLICE_NETLIST=$(B0_DIR)/rb_slice/6_final.v \
+		RESET_SIM_DIR=$(B0_DIR)/reset_sim
