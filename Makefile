@@ -56,6 +56,8 @@ check-bad-inputs:
 	grep -q "FAIL rb_slice: .* of the cells changed" $(BUILD_DIR)/checks/check_b0_count_bad.log
 	! python3 scripts/check_b0_count.py tests/cases/b0_count_bad monza_rb --flat > $(BUILD_DIR)/checks/check_b0_count_top_bad.log
 	grep -q "FAIL monza_rb ff: PE input hold" $(BUILD_DIR)/checks/check_b0_count_top_bad.log
+	! ( $(call b0_limits,tests/cases/b0_limits_bad) ) > $(BUILD_DIR)/checks/check_b0_limits_bad.log
+	grep -q "b0 limits: tests/cases/b0_limits_bad/timing/shift/FF/effective.sdc has not" $(BUILD_DIR)/checks/check_b0_limits_bad.log
 	! python3 scripts/check_views.py tests/cases/views_bad --levels rb_slice --corners SS > $(BUILD_DIR)/checks/check_views_bad.log
 	grep -q "FAIL rb_slice a0 ss clock_port: hold of pe_part_valid is 5.00 ps optimistic" $(BUILD_DIR)/checks/check_views_bad.log
 

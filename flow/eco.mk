@@ -99,9 +99,14 @@ define b0_limits
 	for sdc in $(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)/timing/$(mode)/$(corner)/effective.sdc)); do \
 		grep -qx "set_clock_uncertainty -hold 0.010000 clk" $$sdc && grep -qx "set_max_transition 0.110000 \[current_design\]" $$sdc \
 			|| { echo "b0 limits: $$sdc has not the b0 hold uncertainty and transition limit"; exit 1; }; \
-	done
-	@echo "b0 limits: 10 ps hold uncertainty and 110 ps transition read in every mode and corner of $(notdir $(1))"
+	done; \
+	echo "b0 limits: 10 ps hold uncertainty and 110 ps transition read in every mode and corner of $(notdir $(1))"
 endef
+
+.PHONY: b0-limits
+b0-limits:
+	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-b0)
+	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-b0)
 
 # whole b0 sign-off of each level, one at a time
 signoff-b0-slice: $(B0_DIR)/rb_slice/6_final.odb $(b0_slice_views)
