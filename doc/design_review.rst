@@ -179,4 +179,4 @@ The first full pass signed off the slice and left the top open on its unbuffered
      - The slice's scan ports get a budget of their own, 650 ps outside in ``func`` and in the layout mode.
      - The slice's sign-off with the 650 ps scan budget. The top's sign-off on ``scan_out``.
 
-The same review noted that the port buffers raise the top's placed cells to about 26,200, and that with the input buffers in place the PE inputs hold with B0's 10 ps by a few picoseconds only. Run 015 places 24,018 cells in the top, because its final hold repair keeps to the misses, and its PE inputs hold at FF by 13.3 ps flat, so by about 8 ps with B0's 10 ps.
+The same review noted that the port buffers raise the top's placed cells to about 26,200, and that with the input buffers in place the PE inputs hold with B0's 10 ps by a few picoseconds only. Run 017 places 23,803 cells in the top, because its final hold repair keeps to the misses. Its PE inputs hold at FF by 6.3 ps flat, and the B0 layout of run 018 holds them by 1.3 ps with B0's 10 ps, flat and on the slice's views alike (``make flat-timing-b0``).

@@ -1,46 +1,244 @@
 Monza-RB integration notes
 ==========================
 
-Monza-RB is delivered as a hardened block, ``monza_rb``, with the eight ``rb_slice`` instances inside it. The chip places four copies, one beside each sparse compute cluster, with the block's east edge facing the cluster's eight PE ports. What the block does at its ports is in the interface document; this note covers what the chip needs to place, feed and time it.
+Monza-RB is delivered as one hardened block, ``monza_rb``, in ASAP7 at 1.176 ns, with its eight ``rb_slice`` instances inside. The chip places four copies, one beside each sparse compute cluster, with the block's east edge facing the cluster's eight PE ports. What the block does at its ports is in *Monza-RB interface*, and its structure and margins are in *Monza-RB specification*. The figures below come from run 017 (stepping A0) and run 018 (stepping B0).
 
-Deliverables
-------------
-
-``make handoff`` collects the views of both levels from the routed layouts into ``build/handoff/``.
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``monza_rb.gds``, ``rb_slice.gds``
-     - layout, with the slices' layout merged into the top's
-   * - ``monza_rb.lef``, ``rb_slice.lef``
-     - abstract with pins and obstructions
-   * - ``monza_rb_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing views, one corner each, written without the ports' driving cell
-   * - ``monza_rb.v``, ``rb_slice.v``
-     - routed netlists with scan
-   * - ``monza_rb.spef``, ``rb_slice.spef``
-     - extracted parasitics of the routed layouts
-   * - ``monza_rb.sdc``, ``rb_slice.sdc``
-     - constraints of each level, with ``SIGNOFF_MODE`` set to ``func`` or ``shift``
+   * - level
+     - size
+     - area
+     - placed in the block at
+   * - ``monza_rb``
+     - 233.754 x 677.972 um
+     - 158,478 um\ :sup:`2`
+     -
+   * - ``rb_slice``
+     - 190.674 x 81.000 um
+     - 15,445 um\ :sup:`2`
+     - x = 38.400 um, y = 0.576 + 85.056 x (7 - n) um for ``u_slice<n>``, orientation N
 
-Outline and pins
+The origin is the block's south-west corner. The abstract obstructs M1 to M9 over the whole outline, so chip signals are routed around the block and the chip's supply lands only on the block's M9 pins. Inside the block the top's own logic fills a 34 um column along the west edge. The slices stand against the east edge, and a port strip of 4.68 um lies between their east edges (x = 229.074 um) and the block's edge.
+
+Pins
+----
+
+Signal pins lie on M4 and M6 at the west and east edges. Each port passes through exactly one buffer of the top. The PE ports' buffers stand in the port strip, each at its pin's height, so a PE wire inside the block is never longer than the strip is wide.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - ports
+     - y (um)
+   * - ``status_flags``
+     - 308.10 to 309.10
+   * - ``m_axis_res_*``
+     - 309.26 to 338.50
+   * - ``rst_n``
+     - 338.75
+   * - ``clk``
+     - 339.17
+   * - ``s_axis_ptr_*``
+     - 339.46 to 391.30
+   * - ``scan_in[35:32]``, ``scan_out[35:32]`` (the top's chains)
+     - 391.49 to 392.88
+   * - ``test_mode``, ``scan_en``
+     - 393.09, 393.26
+   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
+     - within slice n's height, below
+
+Cluster n's PE ports and slice n's scan ports lie within the height of ``u_slice<n>``, straight across from the slice's own pins.
+
+.. list-table:: Slice heights
+   :header-rows: 1
+
+   * - n
+     - ``u_slice<n>`` (um)
+     - ``pe<n>_*``, east edge (um)
+     - ``scan_in`` and ``scan_out`` [4n+3:4n], west edge (um)
+   * - 0
+     - 595.97 to 676.97
+     - 597.12 to 675.79
+     - 641.86 to 643.49
+   * - 1
+     - 510.91 to 591.91
+     - 512.06 to 590.74
+     - 556.80 to 558.43
+   * - 2
+     - 425.86 to 506.86
+     - 427.01 to 505.68
+     - 471.74 to 473.38
+   * - 3
+     - 340.80 to 421.80
+     - 341.95 to 420.62
+     - 394.24 to 395.66
+   * - 4
+     - 255.74 to 336.74
+     - 256.90 to 335.57
+     - 301.63 to 303.26
+   * - 5
+     - 170.69 to 251.69
+     - 171.84 to 250.51
+     - 216.58 to 218.21
+   * - 6
+     - 85.63 to 166.63
+     - 86.78 to 165.46
+     - 131.52 to 133.15
+   * - 7
+     - 0.58 to 81.58
+     - 1.73 to 80.40
+     - 46.46 to 48.10
+
+Slice 3's scan ports stand just above ``scan_en``, because the ingress pins cover the middle of its height.
+
+Supply and bumps
 ----------------
 
-The block is 233.048 x 677.972 um. The clock, reset, test and AXI4-Stream ports lie on the west edge around its middle, and the ports of PE cluster n lie on the east edge within slice n's height, slice 0 at the north. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry its supply mesh.
+``VDD`` and ``VSS`` are pins on M9, each 22 straps of 1.6 um that run the full height (y = 0.531 to 677.439 um). The straps alternate at 10.8 um steps of x, the first ``VSS`` at x = 1.74 um and the first ``VDD`` at x = 4.34 um.
 
-The PE ports are not buffered inside the top: each runs on a short wire from the slice's own port register or port gate to the block's edge, and the PE cluster's inputs must face them directly. The slice keeps 470 ps of each 1.176 ns cycle for the PE cluster's side of these ports, and the west ports keep 590 ps.
+The block is fed from a bump array over its whole area at a pitch of 45 um in both directions, with ``VDD`` and ``VSS`` alternating in both directions. The first bump is ``VDD`` at (22.5, 22.5) um, which gives 5 columns of 15 bumps, 38 on ``VDD`` and 37 on ``VSS``. Each bump lands on the block's M9 straps of its net under a 20 um pad. The map is a requirement on the chip's package plan, because the top's IR drop was checked with it alone. A sparser array, or bumps off these positions, leaves the top's share of the drop unchecked.
 
-Clock, reset and test
+The IR-drop limit of 3% is shared as 2.25% from the bumps to the slices' pins and 0.75% inside each slice. The top drops 1.43% on ``VDD`` and 1.37% on ``VSS`` from this map, and a slice 0.37% and 0.32% (runs 017 and 018 alike). These figures rest on the SRAM power estimate below.
+
+Power
+-----
+
+Power is given at TT for the bench's workload at 1.176 ns. The block takes 290.9 mW, of which each slice takes 35.9 mW and the seven SRAM macros of a slice 20.6 mW (run 017, and the same in run 018). The macros have only a typical Liberty, which sign-off tops up by a fixed 1.5 mW or 2.5 mW a macro, so these figures are estimates.
+
+Clock and port timing
 ---------------------
 
-``clk`` enters at the west edge and the block's tree reaches every register, including the slices' own trees. The timing views give the insertion delay, which the chip's tree balances against the PE clusters. ``rst_n`` is asynchronous at the pin and synchronized inside, so it needs no timing at chip level in functional mode. In shift mode (``test_mode`` = 1) it is a synchronous input with half the shift period outside, like the scan ports.
+``clk`` enters at the west edge, and the block's own tree reaches every register of the top and the slices. The chip's tree must balance the block's insertion delay against the registers of the PE clusters and of the ingress and results logic. The block's timing views state it as the clock tree path of ``clk``:
 
-Each of the four scan chains runs from ``scan_in[j]`` through chain j of every slice and then the top's flip-flops to ``scan_out[j]``. Chains invert at every stage, because the scan flip-flops have only an inverted output.
+.. list-table:: Insertion delay of ``clk``, rising edge, sharp edge at the pin
+   :header-rows: 1
 
-Power and bumps
----------------
+   * - corner
+     - shortest
+     - longest
+   * - SS (0.63 V, 100 C)
+     - 350 ps
+     - 406 ps
+   * - TT
+     - 262 ps
+     - 306 ps
+   * - FF
+     - 212 ps
+     - 249 ps
 
-VDD and VSS are fed from a bump array laid over the whole block at a pitch of 45 um, with VDD and VSS alternating in both directions. The first bump is VDD at (22.5, 22.5) um from the block's south-west corner, and each bump lands on the block's M9 straps under a 20 um pad. The bump map is a requirement on the chip's package plan: a sparser array, or bumps off these positions, leaves the top's share of the drop unchecked. The IR-drop budget of 3% is shared as 2.25% from the bumps to the slice pins and 0.75% inside the slices.
+The ``clk`` pin loads 8.7 to 9.2 fF. B0's views differ from A0's by less than 0.1 ps here. The mean arrival of ``clk`` at the top's own registers, from which the port budgets below are counted, is 403 ps at SS, 296 ps at TT and 236 ps at FF (run 017).
+
+The block is timed with a budget outside each port, counted from the mean arrival of ``clk`` at the block's own registers. The chip must meet these budgets on its side, with its tree balanced as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` (1.176 ns), outside the block
+     - ``shift`` (10 ns)
+   * - ``s_axis_ptr_*``, ``m_axis_res_*``, ``status_flags``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 0 to 590 ps
+     - 0 to 5 ns
+   * - ``pe<n>_*``
+     - 0 to 470 ps
+     - 0 to 5 ns
+   * - ``rst_n``
+     - none (asynchronous)
+     - 0 to 5 ns
+
+The minimum of 0 means that the chip's path may have no delay at all and the block still meets hold. The budgets assume a BUFx4_ASAP7_75t_L driving each input and 10 fF on each output. Sign-off times the block with 35 ps of setup and 5 ps of hold uncertainty (10 ps in B0) and a 5% on-chip derate on cells and wires.
+
+The block's views are written in the layout mode, which is ``func`` with ``scan_en`` free and ``rst_n`` timed as the synchronous input that it is in ``shift``, where ``test_mode`` bypasses the synchronizer. In ``func`` the chip must treat ``rst_n`` as asynchronous and hold ``scan_en`` and ``test_mode`` low. The arcs carry the clock tree inside the block, and the setup and hold arcs of the inputs carry the block's 5% derate already, so the chip's own derate must reach only the clock-to-output arcs and its own cells.
+
+``make check-views`` times each level's views against the routed level on every port, at SS and FF in both steppings, with the same constraints on each side and the budgets counted from the ``clk`` pin. The block's views read input setup and output hold up to 1.2 ps better than the routed block, and input hold and output setup up to 2.2 ps worse, at every port alike, as a clock arrival about 1.1 ps later in the views would. The slice's views agree with the routed slice within 0.13 ps (runs 017 and 018). The hand-off checks by checksum that the slice's views are the ones that the top's sign-off read.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin, and the top synchronizes it in two stages. It must be held low for at least five cycles. With t\ :sub:`0` the first edge at which ``rst_n`` is sampled high, ``pe<n>_part_ready`` is first high in the cycle that ends at edge t\ :sub:`0` + 134 and ``s_axis_ptr_tready`` in the cycle that ends at edge t\ :sub:`0` + 137, because every merge bank first writes its entries free. With ``test_mode`` high the synchronizer is bypassed and both figures are two cycles earlier. ``rst_n`` is then a synchronous input with the shift mode's budget.
+
+Scan
+----
+
+The block has 36 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chain 4n + j is chain j of slice n, and chains 32 to 35 hold the top's own flip-flops, all but the two stages of the reset synchronizer.
+
+.. list-table:: Chains (run 017)
+   :header-rows: 1
+
+   * - chains
+     - flip-flops
+   * - 4n (slice n's chain 0)
+     - 2,102
+   * - 4n + 1 to 4n + 3
+     - 2,101
+   * - 32
+     - 1,743
+   * - 33 to 35
+     - 1,742
+
+Shift runs with ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns, and ``test_mode`` stays at 1 through capture. A load takes 2,102 edges, 21.0 us. A chain of odd length inverts, because the scan flip-flops have only an inverted output. The eight slices are identical, so the tester can shift the same patterns into all of them and compare each ``scan_out`` on its own. The order of each chain is in the hand-off (``scan/``).
+
+A0 and B0
+---------
+
+B0 is an ECO on the routed A0 layouts that holds them to a hold uncertainty of 10 ps and a transition limit of 110 ps. It keeps the ports, pins, outline, clock tree and logic of A0, which sign-off checks against the A0 layout, so the LEF of both levels is the same file in both steppings and the chip can take B0's views without moving anything. Each B0 netlist is proved equivalent to its A0 netlist register by register, scan included, and to the RTL with ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells added
+     - of which hold buffers
+     - B0 sign-off
+   * - ``rb_slice``
+     - 46 of 41,240 (0.11%)
+     - 0
+     - PASS, setup +68.6 ps, hold +2.7 ps at FF (run 018)
+   * - ``monza_rb``
+     - 210 of 23,803 (0.88%)
+     - 33
+     - PASS, setup +83.0 ps, hold +0.7 ps at FF (run 018)
+
+The slice's cells were added to repair transitions over 110 ps, and the top's to repair transitions and the hold misses that 10 ps of uncertainty leaves. No cell was moved or removed.
+
+Deliverables
+------------
+
+``make handoff`` writes the views of each stepping into ``build/handoff/a0`` and ``build/handoff/b0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds/``
+     - ``monza_rb.gds``, with the slices' layout merged in, and ``rb_slice.gds``
+   * - ``lef/``
+     - ``monza_rb.lef`` and ``rb_slice.lef``, abstracts with pins and obstructions
+   * - ``lib/``
+     - ``monza_rb_{ss,tt,ff}.lib`` and ``rb_slice_{ss,tt,ff}.lib``, written one corner a session without the ports' driving cell
+   * - ``netlist/``
+     - the routed netlist of each level as sign-off wrote it from the DEF and ran it at gate level, without supply pins, the top with each slice as a cell
+   * - ``spef/``
+     - ``<level>_nominal_rc.spef``, the one extraction of each level. The kit has a single RC rule set, and sign-off used the same parasitics at SS, TT and FF. The top's leaves the slices out, so a flat run reads the slice's at each ``u_slice<n>``
+   * - ``sdc/``
+     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0`` or ``b0``), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
+   * - ``scan/``
+     - the order of every chain of each level
+   * - ``signoff/``
+     - the report of each whole sign-off run
+   * - ``eco/`` (B0)
+     - ``eco_b0.tcl``, the ECO's log of each level, and each level's proofs against A0 (``*_a0``) and against the RTL (``*_rtl``)
+
+Known weaknesses
+----------------
+
+The SRAM macros are the kit's ``fakeregfile_64x64`` and ``fakeregfile_128x64``. They have only a typical Liberty and no layout, so the GDS holds 56 empty macro cells that the chip must fill with real memories of the same abstract. Paths through them are timed with twice the cell derate and are estimates, like the power and IR drop that rest on them.
+
+ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and its DRC ran on a sample of the die's windows (327 of 1,632 in the block and 36 of 180 in the slice).
+
+The thinnest margins are hold at FF. In A0 the block holds by +5.7 ps and sets up by +83.0 ps at SS (run 017), timed on the slice's views, which agree with flat timing on these paths. In B0 the block holds by +0.7 ps with 10 ps of uncertainty, on a path of its own spine (``g_back[0].tap_result_q[33]`` to ``g_tap[2].tap_beat_q[122]``), and its PE inputs by +1.3 ps (run 018).

@@ -13,29 +13,29 @@ Levels
      - module
      - instances
      - requirements' estimate
-     - synthesis cells (run 015)
-     - placed cells (run 015)
+     - synthesis cells (run 017)
+     - placed cells (run 017)
      - SRAMs
    * - top
      - ``monza_rb``
      - 1
      - 15,000 cells
-     - 15,562
-     - 24,018
+     - 15,515
+     - 23,803
      - none of its own
    * - slice
      - ``rb_slice``
      - ``u_slice0`` (north) to ``u_slice7`` (south)
      - 26,000 cells
      - 34,782
-     - 41,198
+     - 41,240
      - 7 (4 FIFO, 3 merge)
    * - block
      - 
      - 
      - 223,000 placed cells, 64 SRAMs
-     - 293,751
-     - 353,602
+     - 293,704
+     - 353,723
      - 56
 
 Placed cells are the standard cells of the routed layout without fill, decap and taps.
@@ -45,7 +45,7 @@ Planned size
 
 The block has 56 SRAMs where the requirements estimate 64, because each slice has three merge banks instead of four (see Bank count). Two banks reach only 7,074 descriptors a kcycle in the workload, below the 7,600 that one descriptor a cycle a slice needs, and no queue depth mends that. Four banks add 4,852 cells a slice and no throughput.
 
-The cell counts are larger than the estimate at both levels. The slice's merge banks keep their queues, row numbers and forwarding copies in flip-flops, and each of the slice's 8,405 flip-flops needs an inverter behind its QN-only output. Placement adds 18% to the slice and 54% to the top (run 015). In the top the difference is mostly buffers, in run 014: 4,020 hold buffers, 3,880 repair buffers on the spine and result nets, which run up to 340 um along the column, 432 clock buffers and 418 port buffers (run 014). The port buffers of the PE ports and of the slices' scan ports (see Port strip and Scan and clock gating) add 1,904 cells to the top, which has 24,018 placed cells in run 015. These are the sizes that the function needs, with nothing added or left out to meet the estimate. The ``cells`` limits of the sign-off configuration (52,000 a slice and 30,000 for the top, at synthesis) are unchanged.
+The cell counts are larger than the estimate at both levels. The slice's merge banks keep their queues, row numbers and forwarding copies in flip-flops, and each of the slice's 8,405 flip-flops needs an inverter behind its QN-only output. Placement adds 19% to the slice and 53% to the top (run 017). In the top the difference is mostly buffers, in run 014: 4,020 hold buffers, 3,880 repair buffers on the spine and result nets, which run up to 340 um along the column, 432 clock buffers and 418 port buffers (run 014). The port buffers of the PE ports and of the slices' scan ports (see Port strip and Scan and clock gating) add 1,904 cells to the top, which has 23,803 placed cells in run 017. These are the sizes that the function needs, with nothing added or left out to meet the estimate. The ``cells`` limits of the sign-off configuration (52,000 a slice and 30,000 for the top, at synthesis) are unchanged.
 
 Clocks, reset and modes
 -----------------------
@@ -515,6 +515,49 @@ The slice's west ports face the spine's tap registers, which sit in the top colu
 
 Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded with 10 fF.
 
+Timing views
+~~~~~~~~~~~~
+
+The top is timed on the slice's Liberty views, one a corner, written from the routed slice on the same extraction as sign-off's and without the ports' driving cell. A view holds the wire between a pin and the first cell behind it only as pin capacitance on the driver outside. The slice's input buffers are therefore placed at their pins after global placement, against the edge that the pin is on, and drive the long wires inside the slice themselves, where the view's arcs include them. With the buffers placed by timing alone (run 015), about 36 PE inputs a slice had their buffer 72 to 78 um from the pin, and the top read their hold up to 5.5 ps better on the views than flat.
+
+The model error is the views' slack less the flat slack on the paths that cross each class of slice pins, with each slice linked to its routed netlist and extraction (``make flat-timing``, run 017). A positive error is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice pins
+     - pins (8 slices)
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - spine inputs (``sp_*``, ``res_credit``, ``rst_n``)
+     - 2,112
+     - +0.0 ps
+     - +0.0 ps
+     - +0.0 ps
+   * - collector outputs (``sp_credit``, ``res_*``, ``status_*``)
+     - 528
+     - +0.1 ps
+     - +0.7 ps
+     - +0.4 ps
+   * - PE inputs
+     - 1,056
+     - +0.0 ps
+     - +0.0 ps
+     - +0.0 ps
+   * - PE outputs
+     - 784
+     - -0.2 ps
+     - +0.1 ps
+     - +0.0 ps
+   * - scan ports
+     - 64
+     - +0.0 ps
+     - +0.1 ps
+     - +0.0 ps
+
+The flat worst paths are setup at SS inside ``u_slice2`` (``u_diff.length[195]`` to ``u_diff.sum7[27]``, +68.2 ps) and hold at FF in the top's spine (``g_back[0].tap_result_q[33]`` to ``g_tap[2].tap_beat_q[122]``, +5.8 ps), The setup path lies inside a slice, which the slice alone times alike, and the top on the views reads the same hold. Against the routed slice alone, with the budgets counted from the clock pin on both sides, the views agree within 0.13 ps on every port (``make check-views``).
+
 Scan and clock gating
 ---------------------
 
@@ -532,7 +575,7 @@ The block has 36 chains, each with its own ports on the west edge and a buffer o
      - 2,101 to 2,102 (run 014)
      - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``, at slice n's height
    * - 32 to 35 (top)
-     - 1,742 to 1,743 (run 015)
+     - 1,742 to 1,743 (run 017)
      - ``scan_in[35:32]``, ``scan_out[35:32]``, with ``scan_en`` and ``test_mode`` above the ingress pins
 
 A pattern takes as many shift cycles as the longest chain has flip-flops. With four chains through all eight slices and the top (run 014), each chain held 18,550 to 18,559 flip-flops, and a pattern took 186 us to shift at 100 MHz. With 36 chains the longest is a slice chain of 2,102 flip-flops, and a pattern takes 21.0 us. Because the slices are identical, the tester can shift the same patterns into the eight slices' chains side by side and compare each ``scan_out`` on its own, and a break in one slice's chain leaves the other slices testable. The cost is 36 scan ports in each direction instead of 4, and 64 more port buffers in the top.
