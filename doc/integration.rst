@@ -27,7 +27,7 @@ The origin is the block's south-west corner. The abstract obstructs M1 to M9 ove
 Pins
 ----
 
-Signal pins lie on M4 and M6 at the west and east edges. Each port passes through exactly one buffer of the top. The PE ports' buffers stand in the port strip, each at its pin's height, so a PE wire inside the block is never longer than the strip is wide.
+Signal pins lie on M4 and M6 at the west and east edges. Each port passes through a buffer of the top. The PE ports' buffers stand in the port strip, each at its pin's height, and so does the one hold buffer that the top adds behind a PE input's buffer (``pe0_part_data[33]``), so a PE wire inside the block is never longer than the strip is wide.
 
 .. list-table:: West edge
    :header-rows: 1
