@@ -18,3 +18,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,monza_rb,final,0.0438,0.000,0.0080,0,0,4067.6,port strip with 1840 PE buffers; 36 scan chains; final hold repair keeps to the misses (3.8% hold buffers); sign-off setup +57.0 ps and hold +2.1 ps
 016,rb_slice,b0,0.0714,0.000,0.0030,0,0,6285.9,B0 ECO on run 015: 29 cells added for 110 ps transition; sign-off hold +2.7 ps with 10 ps uncertainty
 016,monza_rb,b0,0.0438,0.000,0.0030,0,0,4078.5,B0 ECO on run 015 with the B0 slice views: 148 cells added (31 hold buffers); scan_in held with the top's port margin
+017,rb_slice,final,0.0529,0.000,0.0081,0,0,6275.1,input buffers at their pins; the slice views agree with the routed slice within 0.13 ps and flat timing within 0.7 ps
+017,monza_rb,final,0.0745,0.000,0.0066,0,0,4029.5,on the run 017 slice views; one hold buffer behind a PE input buffer in the strip
+018,rb_slice,b0,0.0531,0.000,0.0031,0,0,6278.5,B0 ECO on run 017: 46 cells added for 110 ps transition
+018,monza_rb,b0,0.0745,0.000,0.0027,0,0,4045.0,B0 ECO on run 017 with the B0 slice views: 210 cells added (33 hold buffers)

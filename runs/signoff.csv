@@ -12,19 +12,46 @@ monza_rb-a0,bench_rows15_descriptors_per_kcycle,2159
 monza_rb-a0,bench_rows20444_descriptors_per_kcycle,3559
 monza_rb-a0,bench_rows288_descriptors_per_kcycle,7977
 monza_rb-a0,bench_rows450_descriptors_per_kcycle,7985
-monza_rb-a0,cell_area_um2,4151.45
-monza_rb-a0,core_area_um2,24270.6
-monza_rb-a0,die_area_um2,158000
+monza_rb-a0,cell_area_um2,4029.46
+monza_rb-a0,core_area_um2,157466
+monza_rb-a0,die_area_um2,158479
 monza_rb-a0,excepted_endpoints,4
 monza_rb-a0,exceptions,6
-monza_rb-a0,hold_slack_ns,0.000288
+monza_rb-a0,hold_slack_ns,0.005747
 monza_rb-a0,max_delays_ns,0.586
 monza_rb-a0,period_ns,1.176
-monza_rb-a0,power_mw,291.572
-monza_rb-a0,setup_slack_ns,0.116648
-monza_rb-a0,synth_cells,15525
-monza_rb-a0,timed_endpoints,36291
-monza_rb-a0,wire_length_um,348794
+monza_rb-a0,power_mw,290.888
+monza_rb-a0,setup_slack_ns,0.082993
+monza_rb-a0,synth_cells,15515
+monza_rb-a0,timed_endpoints,36355
+monza_rb-a0,wire_length_um,350086
+monza_rb-b0,bench_cycles,3206
+monza_rb-b0,bench_descriptors_per_kcycle,7979
+monza_rb-b0,bench_heavy_descriptors_per_kcycle,6290
+monza_rb-b0,bench_light24_descriptors_per_kcycle,2806
+monza_rb-b0,bench_light5_descriptors_per_kcycle,2223
+monza_rb-b0,bench_light_entries_reached,2048
+monza_rb-b0,bench_light_mixed_descriptors_per_kcycle,2724
+monza_rb-b0,bench_records288_per_kcycle,1686
+monza_rb-b0,bench_records450_per_kcycle,1101
+monza_rb-b0,bench_rows15_descriptors_per_kcycle,2159
+monza_rb-b0,bench_rows20444_descriptors_per_kcycle,3559
+monza_rb-b0,bench_rows288_descriptors_per_kcycle,7977
+monza_rb-b0,bench_rows450_descriptors_per_kcycle,7985
+monza_rb-b0,cell_area_um2,4044.97
+monza_rb-b0,core_area_um2,157466
+monza_rb-b0,die_area_um2,158479
+monza_rb-b0,eco_changed_pct,0.882242
+monza_rb-b0,excepted_endpoints,4
+monza_rb-b0,exceptions,6
+monza_rb-b0,hold_slack_ns,0.000725
+monza_rb-b0,max_delays_ns,0.586
+monza_rb-b0,period_ns,1.176
+monza_rb-b0,power_mw,290.899
+monza_rb-b0,setup_slack_ns,0.082982
+monza_rb-b0,synth_cells,15515
+monza_rb-b0,timed_endpoints,36355
+monza_rb-b0,wire_length_um,350211
 rb_slice-a0,bench_cycles,3206
 rb_slice-a0,bench_descriptors_per_kcycle,7979
 rb_slice-a0,bench_heavy_descriptors_per_kcycle,6290
@@ -38,15 +65,41 @@ rb_slice-a0,bench_rows15_descriptors_per_kcycle,2159
 rb_slice-a0,bench_rows20444_descriptors_per_kcycle,3559
 rb_slice-a0,bench_rows288_descriptors_per_kcycle,7977
 rb_slice-a0,bench_rows450_descriptors_per_kcycle,7985
-rb_slice-a0,cell_area_um2,6313.62
-rb_slice-a0,core_area_um2,15415.6
-rb_slice-a0,die_area_um2,15711.4
+rb_slice-a0,cell_area_um2,6275.14
+rb_slice-a0,core_area_um2,15152.4
+rb_slice-a0,die_area_um2,15444.6
 rb_slice-a0,excepted_endpoints,0
 rb_slice-a0,exceptions,2
-rb_slice-a0,hold_slack_ns,0.008984
+rb_slice-a0,hold_slack_ns,0.007699
 rb_slice-a0,period_ns,1.176
-rb_slice-a0,power_mw,35.96
-rb_slice-a0,setup_slack_ns,0.085464
-rb_slice-a0,synth_cells,35165
+rb_slice-a0,power_mw,35.8631
+rb_slice-a0,setup_slack_ns,0.068416
+rb_slice-a0,synth_cells,34782
 rb_slice-a0,timed_endpoints,35092
-rb_slice-a0,wire_length_um,242774
+rb_slice-a0,wire_length_um,235572
+rb_slice-b0,bench_cycles,3206
+rb_slice-b0,bench_descriptors_per_kcycle,7979
+rb_slice-b0,bench_heavy_descriptors_per_kcycle,6290
+rb_slice-b0,bench_light24_descriptors_per_kcycle,2806
+rb_slice-b0,bench_light5_descriptors_per_kcycle,2223
+rb_slice-b0,bench_light_entries_reached,2048
+rb_slice-b0,bench_light_mixed_descriptors_per_kcycle,2724
+rb_slice-b0,bench_records288_per_kcycle,1686
+rb_slice-b0,bench_records450_per_kcycle,1101
+rb_slice-b0,bench_rows15_descriptors_per_kcycle,2159
+rb_slice-b0,bench_rows20444_descriptors_per_kcycle,3559
+rb_slice-b0,bench_rows288_descriptors_per_kcycle,7977
+rb_slice-b0,bench_rows450_descriptors_per_kcycle,7985
+rb_slice-b0,cell_area_um2,6278.5
+rb_slice-b0,core_area_um2,15152.4
+rb_slice-b0,die_area_um2,15444.6
+rb_slice-b0,eco_changed_pct,0.111542
+rb_slice-b0,excepted_endpoints,0
+rb_slice-b0,exceptions,2
+rb_slice-b0,hold_slack_ns,0.002699
+rb_slice-b0,period_ns,1.176
+rb_slice-b0,power_mw,35.8635
+rb_slice-b0,setup_slack_ns,0.068592
+rb_slice-b0,synth_cells,34782
+rb_slice-b0,timed_endpoints,35092
+rb_slice-b0,wire_length_um,235598
