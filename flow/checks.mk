@@ -41,7 +41,7 @@ endef
 b0-count-slice: $(CHECKS_DIR)/rb_slice.rcx.spef | final-slice
 	$(call b0_count,rb_slice)
 
-b0-count-top: $(CHECKS_DIR)/monza_rb.rcx.spef | final-top
+b0-count-top: $(CHECKS_DIR)/monza_rb.rcx.spef | final-top flat-timing
 	$(call b0_count,monza_rb,--flat)
 
 b0-count: b0-count-slice b0-count-top

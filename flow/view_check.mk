@@ -17,12 +17,12 @@ define view_check
 endef
 
 # each level's Liberty views against its routed level, port by port
-check-views:
+check-views: | abstract-slice abstract-top
 	$(call view_check,rb_slice,$(BUILD_DIR),$(call layout_script,rb_slice,6_final,view_check))
 	$(call view_check,monza_rb,$(BUILD_DIR),$(call layout_script,monza_rb,6_final,view_check))
 	python3 $(PROJECT_DIR)/scripts/check_views.py $(BUILD_DIR)/checks/views --stepping a0 --mode $(VIEW_CHECK_MODE) --corners $(VIEW_CHECK_CORNERS)
 
-check-views-b0:
+check-views-b0: | $(b0_slice_views) $(b0_top_views)
 	$(call view_check,rb_slice,$(B0_DIR),$(call b0_script,rb_slice,view_check))
 	$(call view_check,monza_rb,$(B0_DIR),$(call b0_script,monza_rb,view_check))
 	python3 $(PROJECT_DIR)/scripts/check_views.py $(B0_DIR)/checks/views --stepping b0 --mode $(VIEW_CHECK_MODE) --corners $(VIEW_CHECK_CORNERS)
