@@ -154,7 +154,7 @@ The minimum of 0 means that the chip's path may have no delay at all and the blo
 
 The block's views are written in the layout mode, which is ``func`` with ``scan_en`` free and ``rst_n`` timed as the synchronous input that it is in ``shift``, where ``test_mode`` bypasses the synchronizer. In ``func`` the chip must treat ``rst_n`` as asynchronous and hold ``scan_en`` and ``test_mode`` low. The arcs carry the clock tree inside the block, and the setup and hold arcs of the inputs carry the block's 5% derate already, so the chip's own derate must reach only the clock-to-output arcs and its own cells.
 
-``make check-views`` times each level's views against the routed level on every port, at SS and FF in both steppings, with the same constraints on each side and the budgets counted from the ``clk`` pin. The block's views read input setup and output hold up to 1.2 ps better than the routed block, and input hold and output setup up to 2.2 ps worse, at every port alike, as a clock arrival about 1.1 ps later in the views would. The slice's views agree with the routed slice within 0.13 ps (runs 017 and 018). The hand-off checks by checksum that the slice's views are the ones that the top's sign-off read.
+``make check-views`` times each level's views against the routed level on every port, at SS and FF in both steppings, with the same constraints on each side and the budgets counted from the ``clk`` pin. The block's views read input setup and output hold up to 1.2 ps better than the routed block, and input hold and output setup up to 2.2 ps worse, at every port alike, as a clock arrival about 1.1 ps later in the views would. The ``clk`` pin has about 60 um of wire to the tree's root buffer, which the views hold only as the pin's capacitance. The slice's views agree with the routed slice within 0.13 ps (runs 017 and 018). The hand-off checks by checksum that the slice's views are the ones that the top's sign-off read.
 
 Reset
 -----

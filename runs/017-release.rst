@@ -195,7 +195,10 @@ Not checked
 -----------
 
 The block's own views read every port about 1.1 ps better for one check and worse for the
-other than the routed block, as a later clock arrival in the views would. That cause was not
-traced. Sign-off's DRC ran on 36 of the slice's 180 windows and 327 of the block's 1,632,
+other than the routed block, as a later clock arrival in the views would. The ``clk`` pin
+has about 60 um of wire to the tree's root buffer (``clkbuf_0_clk``), which a view holds only
+as the pin's 9 fF, as it held the slice's long input wires. That is the likely cause, and a
+root buffer at the pin would remove it, but it was not tried, since it changes the A0 tree
+that B0 freezes. Sign-off's DRC ran on 36 of the slice's 180 windows and 327 of the block's 1,632,
 and ASAP7 has no LVS deck, so no device was extracted. The SRAM macros have only a typical
 Liberty and no layout.

@@ -45,7 +45,7 @@ The RTL was frozen again at commit `65f5575`, which gave the top 36 scan chains.
 | bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | sign-off |
 | equivalence, routed netlists | proved | both levels | both levels | sign-off equiv and rtl |
 
-Weaknesses known: the B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). The block's own timing views read every port about 1.1 ps better on one check and worse on the other than the routed block, as a later clock arrival would, and are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
+Weaknesses known: the B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). The block's own timing views read every port about 1.1 ps better on one check and worse on the other than the routed block, as a later clock arrival would, likely because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. They are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
 
 ## Building
 
