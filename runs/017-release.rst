@@ -178,7 +178,11 @@ The release runs' verdicts, and some of the B0 top's checks:
 The layouts, views and ECOs of these runs were built target by target from an empty build
 folder (``make final-slice abstract-slice final-top abstract-top``, then the ECO and view
 targets of each level), and each sign-off run and own check was started on its own, two at
-a time.
+a time. Then ``make -k signoff`` ran from a clean clone of commit ``c769720``, one step at a
+time on 8 threads, in about two hours. Every step passed (make's exit status 0), and each of
+its four whole sign-off runs gave the same figures as these runs, all but the bench's wall
+time. ``make -j`` is not supported: the stock flow's stages and the files that a stage
+leaves have no rules of their own.
 
 Own checks
 ----------

@@ -15,7 +15,7 @@ Both levels are signed off in both steppings. A0 is the routed layout of run 017
 | `rb_slice` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` |
 | `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` |
 
-**Release 1.0** is declared on these runs. Its design and flow files are those of commit `accb986`, and the commits after it change no file that the sign-off runs read. Each level and stepping passed its whole run with `--record` and then its run with `--release`, which holds the figures to runs/signoff.csv and leaves nothing open. Every own check of `make signoff` passes on the layouts of both steppings. What stays open is in [signoff/pending](signoff/pending): two surviving mutants that no legal stimulus tells apart from the design, and the B0 limits, which sign-off cannot take from the variant's own file, so the constraints carry them and `make b0-limits` checks every B0 run for them.
+**Release 1.0** is declared on these runs. Its design and flow files are those of commit `accb986`, and the commits after it change no file that the sign-off runs read. Each level and stepping passed its whole run with `--record` and then its run with `--release`, which holds the figures to runs/signoff.csv and leaves nothing open. Every own check of `make signoff` passes on the layouts of both steppings, and `make -k signoff` from a clean clone of commit `c769720` rebuilt both levels and both steppings and passed every step in about two hours on 8 threads, with every sign-off figure equal to these runs'. What stays open is in [signoff/pending](signoff/pending): two surviving mutants that no legal stimulus tells apart from the design, and the B0 limits, which sign-off cannot take from the variant's own file, so the constraints carry them and `make b0-limits` checks every B0 run for them.
 
 The RTL was frozen again at commit `65f5575`, which gave the top 36 scan chains. The slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²), with the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
 
