@@ -64,7 +64,13 @@ foreach box $boxes {
 read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
-synthesize -stages $out_dir/synth_stages
+# The 1 GHz grade builds at high effort. On the slice that gave 82 um2 less and 61 ps more
+# than the default, which the A0 outline needs.
+set effort {}
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+    set effort {-effort high}
+}
+synthesize -stages $out_dir/synth_stages {*}$effort
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
