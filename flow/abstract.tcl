@@ -52,14 +52,25 @@ read_db $saved/$stage.odb
 source $::env(PROJECT_DIR)/flow/parasitics.tcl
 
 # the parasitics first, so that the register that the port budgets count from is picked
-# on extracted delays, as in sign-off
+# on extracted delays, as in sign-off. An extraction is reused only beside the DEF whose
+# checksum was written with it.
 set spef $saved/$stage.rcx.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $saved/$stage.def]} {
+set key [lindex [exec sha256sum $saved/$stage.def] 0]
+set written ""
+if {[file exists $spef.key]} {
+    set channel [open $spef.key]
+    set written [string trim [read $channel]]
+    close $channel
+}
+if {![file exists $spef] || $written ne $key} {
     set openroad openroad
     if {[info exists ::env(OPENROAD)]} {
         set openroad $::env(OPENROAD)
     }
     exec env RCX_SPEF=$spef $openroad -exit -no_init [info script] > $saved/$stage.rcx.log 2>@1
+    set channel [open $spef.key w]
+    puts $channel $key
+    close $channel
 }
 read_spef $spef
 

@@ -74,15 +74,13 @@ if {[info exists ::env(HOLD_MARGIN_PS)]} {
     source $::env(PROJECT_DIR)/flow/port_margin.tcl
 }
 
-# a0's extracted wires at both corners, from one set of rules
+# a0's extracted wires at both corners, from one set of rules. They are extracted afresh
+# each time, because a SPEF left beside the a0 database need not belong to it.
 source $::env(PROJECT_DIR)/flow/parasitics.tcl
-set spef $frozen/$stage.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $frozen/$stage.odb]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef $out/${stage}_a0.spef
-    write_spef $spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $out/${stage}_a0.spef
+write_spef $spef
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }

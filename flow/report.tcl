@@ -14,10 +14,21 @@ read_sdc constraints/$level.sdc
 # wires extracted once they are routed, estimated before
 source $::env(PROJECT_DIR)/flow/parasitics.tcl
 if {[regexp {^(5_route|6_)} $stage]} {
-    if {![file exists $saved/$stage.spef] || [file mtime $saved/$stage.spef] < [file mtime $saved/$stage.odb]} {
+    # a SPEF is reused only beside the database whose checksum was written with it
+    set key [lindex [exec sha256sum $saved/$stage.odb] 0]
+    set written ""
+    if {[file exists $saved/$stage.spef.key]} {
+        set channel [open $saved/$stage.spef.key]
+        set written [string trim [read $channel]]
+        close $channel
+    }
+    if {![file exists $saved/$stage.spef] || $written ne $key} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $saved/$stage.spef
+        set channel [open $saved/$stage.spef.key w]
+        puts $channel $key
+        close $channel
     }
     read_spef $saved/$stage.spef
 } else {
