@@ -9,6 +9,7 @@ include flow/checks.mk
 include flow/floorplan_check.mk
 include flow/eco.mk
 include flow/view_check.mk
+include flow/grade.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff

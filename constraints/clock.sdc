@@ -5,15 +5,27 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
-set period 1176
-if {$mode eq "shift"} {
-    set period 10000
-}
-
 # the b0 stepping tightens hold and transition on the frozen a0 layout
 set stepping a0
 if {[info exists ::env(STEPPING)]} {
     set stepping $::env(STEPPING)
+}
+
+# The 1 GHz grade is a layout of its own from the same RTL. It follows the fast-part
+# correlation, so it carries the b0 margins from the start.
+set grade base
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+}
+set period 1176
+if {$grade eq "g1000"} {
+    set period 1000
+    set stepping b0
+} elseif {$grade ne "base"} {
+    error "clock.sdc: unknown grade $grade"
+}
+if {$mode eq "shift"} {
+    set period 10000
 }
 set hold_uncertainty 5
 set max_transition 160
@@ -32,4 +44,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Before the tree, the grade's placement repairs slew to A0's limit. The estimates of
+# placement put 1,571 of the slice's nets over 110 ps, where the routed A0 slice has 5, and
+# buffering them all filled the outline past 54%. From the tree on the limit is 110 ps.
+if {$grade eq "g1000" && $mode eq "layout" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set max_transition 160
+}
 set_max_transition $max_transition [current_design]

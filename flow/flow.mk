@@ -5,9 +5,26 @@ OPENROAD ?= openroad
 
 include $(PROJECT_DIR)/tools/tools.mk
 
+# the 1 GHz grade (GRADE = g1000) selects its period, margins and layout settings from the
+# same files. Left empty, every file reads as for A0.
+GRADE ?=
+export GRADE
+
 # the platform's list plus DFFHQx4, which has no scan twin. Make's command line is the
 # only place where the platform does not overwrite it.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+# The grade frees the kit's hold cells HB1xp67 to HB4xp67 in the slice and keeps the other
+# xp cells out. With 10 ps of hold uncertainty, BUFx2 and BUFx4 hold buffers took 3.7% of
+# the slice's cell area at global route and the delay cells 2.3%, which keeps the A0
+# outline under 54%. The top keeps them out, since its placement took one for a PE port's
+# buffer.
+ifeq ($(GRADE),g1000)
+LAYOUT_DONT_USE_rb_slice = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
+	INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* \
+	XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+endif
+level_dont_use = $(or $(LAYOUT_DONT_USE_$(1)),$(LAYOUT_DONT_USE))
 
 results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
 stock_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
@@ -15,7 +32,7 @@ stock_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Make
 	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 \
+	DONT_USE_CELLS="$(call level_dont_use,$(1))" SKIP_REPORT_METRICS=1 \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 # a layout script on one stage of a level, and the picture of that stage
@@ -77,6 +94,7 @@ slice_views = $(addprefix $(BUILD_DIR)/rb_slice/rb_slice,.lef _ss.lib _tt.lib _f
 # floorplan and placement of a level, redone when its netlist, constraints or scripts change
 place_inputs = $(BUILD_DIR)/$(1)/synth.v $(call constraints,$(1)) \
 	$(PROJECT_DIR)/flow/$(1)/config.mk $(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl) \
+	$(if $(GRADE),$(PROJECT_DIR)/flow/$(1)/$(GRADE).mk) \
 	$(addprefix $(PROJECT_DIR)/flow/,edge_pins.tcl scan_swap.tcl scan_stitch.tcl taps.tcl export.tcl)
 
 define place_level
@@ -111,7 +129,7 @@ route_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Make
 	WORK_HOME=$(BUILD_DIR)/$(1)/route \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 $(PNR_ROUTE_SETTINGS)
+	DONT_USE_CELLS="$(call level_dont_use,$(1))" SKIP_REPORT_METRICS=1 $(PNR_ROUTE_SETTINGS)
 
 # what a stage and those after it leave in the stock flow's results
 route_outputs_4_cts = 4_* 5_* 6_* route.guide
@@ -132,7 +150,8 @@ define route_stage
 endef
 
 route_inputs = $(PROJECT_DIR)/flow/$(1)/route.mk $(PROJECT_DIR)/flow/backend.mk $(PROJECT_DIR)/tools/tools.mk \
-	$(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl post_route.tcl port_margin.tcl parasitics.tcl export.tcl report.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl post_route.tcl port_margin.tcl parasitics.tcl export.tcl report.tcl) \
+	$(if $(GRADE),$(PROJECT_DIR)/flow/$(1)/$(GRADE).mk $(wildcard $(PROJECT_DIR)/flow/$(GRADE)/*.tcl))
 
 .PHONY: cts-slice grt-slice route-slice final-slice abstract-slice
 cts-slice: $(BUILD_DIR)/rb_slice/4_cts.odb

@@ -35,3 +35,8 @@ export SCAN_CHAIN_FIRST = 32
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # the reset synchronizer's stages stay out of the chains
 export SCAN_EXCLUDE = u_reset_sync.sync_first_q* u_reset_sync.sync_second_q*
+
+# the settings of a grade, over those above
+ifneq ($(GRADE),)
+include $(PROJECT_DIR)/flow/monza_rb/$(GRADE).mk
+endif

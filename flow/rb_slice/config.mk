@@ -35,3 +35,8 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rb_slice/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# the settings of a grade, over those above
+ifneq ($(GRADE),)
+include $(PROJECT_DIR)/flow/rb_slice/$(GRADE).mk
+endif

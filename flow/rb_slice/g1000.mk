@@ -1,0 +1,4 @@
+# the 1 GHz grade: A0's outline, pins and macro places, laid out afresh at 1.000 ns
+
+# A0's core width, which the outline would otherwise take from the grade's own netlist
+export SLICE_CORE_WIDTH = 189.594
