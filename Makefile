@@ -61,6 +61,13 @@ check-bad-inputs:
 	grep -q "b0 limits: tests/cases/b0_limits_bad/timing/shift/FF/effective.sdc has not" $(BUILD_DIR)/checks/check_b0_limits_bad.log
 	! python3 scripts/check_views.py tests/cases/views_bad --levels rb_slice --corners SS > $(BUILD_DIR)/checks/check_views_bad.log
 	grep -q "FAIL rb_slice a0 ss clock_port: hold of pe_part_valid is 5.00 ps optimistic" $(BUILD_DIR)/checks/check_views_bad.log
+	! python3 scripts/check_dropin.py rb_slice --reference-lef tests/cases/dropin_bad/reference.lef --lef tests/cases/dropin_bad/grade.lef \
+		--reference-def tests/cases/dropin_bad/reference.def --def tests/cases/dropin_bad/grade.def > $(BUILD_DIR)/checks/check_dropin_bad.log
+	grep -q "FAIL pin shape: in_valid: M4 RECT 0 3.996 0.084 4.02 in the reference, M4 RECT 0 7.02 0.084 7.044 in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
+	grep -q "FAIL pin layer: out_valid: M6 in the reference, M4 in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
+	grep -q "FAIL pin order: position 4 holds in_data\[0\] in the reference, in_data\[1\] in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
+	grep -q "FAIL outline: SIZE 20 x 10 um in the reference, 22 x 10 um in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
+	grep -q "FAIL macro place: u_ram1 (fakeregfile_128x64): FIXED (10 0.5) FN in the reference, FIXED (10.54 0.5) FN in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
