@@ -9,7 +9,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 # clock tree, with timing repaired only once the port budgets follow the tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export POST_CTS_TCL ?= $(PROJECT_DIR)/flow/post_cts.tcl
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 60
 

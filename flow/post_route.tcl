@@ -16,6 +16,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(FINAL_HOLD_MARGIN)
 global_route -start_incremental
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
+
+# The grade's hold cells are weak drivers, and three of them left 115 ps of slew
+# against its 110 ps limit, so their nets are repaired once more.
+if {[info exists ::env(FINAL_SLEW_REPAIR)] && $::env(FINAL_SLEW_REPAIR)} {
+    repair_design
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1

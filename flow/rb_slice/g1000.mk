@@ -2,3 +2,6 @@
 
 # A0's core width, which the outline would otherwise take from the grade's own netlist
 export SLICE_CORE_WIDTH = 189.594
+
+# slew of the final hold cells, repaired once more after the last hold repair
+export FINAL_SLEW_REPAIR = 1
