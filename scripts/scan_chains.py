@@ -5,7 +5,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d*'[sS]?[bBhHdDoO][\w]+|\d+|[.(),;{}=]")
 PORT = re.compile(r"\b(input|output|inout)\b\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?([^;]*);")
 SCAN_FLOP = re.compile(r"SDF[HL]x")
-BUFFER = re.compile(r"(BUFx|HBx)")
+BUFFER = re.compile(r"(BUFx|HB[1-4]xp67)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 KEYWORDS = {"input", "output", "inout", "wire", "module", "endmodule", "supply0", "supply1"}
