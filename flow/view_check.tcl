@@ -16,11 +16,21 @@ set budgets $::env(VIEW_BUDGETS)
 set name ${level}_${side}_${budgets}_${mode}_$tag
 file delete $out/$name.txt
 
-# a view older than the extraction that it was written from is not the view of this layout
+# the extraction must be that of this DEF, and a view older than the extraction that it
+# was written from is not the view of this layout
 set netlist $build/$level/6_final.v
 set spef $build/$level/6_final.rcx.spef
 set library $build/$level/${level}_$tag.lib
-foreach {newer older} [list $spef $build/$level/6_final.def $spef $netlist $library $spef] {
+set key ""
+if {[file exists $spef.key]} {
+    set channel [open $spef.key]
+    set key [string trim [read $channel]]
+    close $channel
+}
+if {$key ne [lindex [exec sha256sum $build/$level/6_final.def] 0]} {
+    error "view check: $spef was not extracted from $build/$level/6_final.def"
+}
+foreach {newer older} [list $netlist $build/$level/6_final.def $library $spef] {
     if {![file exists $newer] || [file mtime $newer] < [file mtime $older]} {
         error "view check: $newer is missing or older than $older"
     }
