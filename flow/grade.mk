@@ -13,10 +13,11 @@ g1000_targets = place-slice cts-slice grt-slice final-slice abstract-slice \
 $(addprefix g1000-,$(g1000_targets)):
 	$(g1000) $(patsubst g1000-%,%,$@)
 
-# the views agree with the routed block within 1 ps, since the tree starts at the clk pin
+# the views agree with the routed block within 1 ps, since the tree starts at the clk pin.
+# The grade's constraints take b0's margins, and name them as that stepping.
 .PHONY: g1000-check-views
 g1000-check-views:
-	$(g1000) check-views VIEW_CHECK_TOLERANCE=1.0
+	$(g1000) check-views VIEW_CHECK_TOLERANCE=1.0 VIEW_CHECK_STEPPING=b0
 
 # each routed level against the RTL
 .PHONY: g1000-equiv-slice g1000-equiv-top

@@ -2,6 +2,7 @@
 
 VIEW_CHECK_CORNERS = SS FF
 VIEW_CHECK_TOLERANCE = 2.0
+VIEW_CHECK_STEPPING = a0
 
 # The views are written in the layout mode, which is func with scan_en free and rst_n timed as
 # the synchronous input that shift makes it, so they are held to the routed level in that mode.
@@ -21,7 +22,7 @@ endef
 check-views: | abstract-slice abstract-top
 	$(call view_check,rb_slice,$(BUILD_DIR),$(call layout_script,rb_slice,6_final,view_check))
 	$(call view_check,monza_rb,$(BUILD_DIR),$(call layout_script,monza_rb,6_final,view_check))
-	python3 $(PROJECT_DIR)/scripts/check_views.py $(BUILD_DIR)/checks/views --stepping a0 --mode $(VIEW_CHECK_MODE) --corners $(VIEW_CHECK_CORNERS) \
+	python3 $(PROJECT_DIR)/scripts/check_views.py $(BUILD_DIR)/checks/views --stepping $(VIEW_CHECK_STEPPING) --mode $(VIEW_CHECK_MODE) --corners $(VIEW_CHECK_CORNERS) \
 		--tolerance $(VIEW_CHECK_TOLERANCE)
 
 check-views-b0: | $(b0_slice_views) $(b0_top_views)
