@@ -14,11 +14,12 @@ export GRADE
 # only place where the platform does not overwrite it.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
-# The grade frees the kit's hold cells HB1xp67 to HB4xp67 in the slice and keeps the other
-# xp cells out. With 10 ps of hold uncertainty, BUFx2 and BUFx4 hold buffers took 3.7% of
-# the slice's cell area at global route and the delay cells 2.3%, which keeps the A0
-# outline under 54%. The top keeps them out, since its placement took one for a PE port's
-# buffer.
+# The grade frees the kit's hold cells HB1xp67 to HB4xp67 in the slice from the tree on, and
+# keeps the other xp cells out. With 10 ps of hold uncertainty, BUFx2 and BUFx4 hold
+# buffers took 3.7% of the slice's cell area at global route and the delay cells 2.3%,
+# which keeps the A0 outline under 54%. Placement keeps A0's list, since its repair took
+# the delay cells for the slice's input buffers, and the top keeps A0's list throughout,
+# since its placement took one for a PE port's buffer.
 ifeq ($(GRADE),g1000)
 LAYOUT_DONT_USE_rb_slice = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
 	INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* \
@@ -32,7 +33,7 @@ stock_flow = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Make
 	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(call level_dont_use,$(1))" SKIP_REPORT_METRICS=1 \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 # a layout script on one stage of a level, and the picture of that stage

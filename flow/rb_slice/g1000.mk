@@ -5,3 +5,8 @@ export SLICE_CORE_WIDTH = 189.594
 
 # slew of the final hold cells, repaired once more after the last hold repair
 export FINAL_SLEW_REPAIR = 1
+
+# The hold repair took the input buffers for its delay cells and moved them up to 74 um
+# from their pins, which left the views' PE input hold 3.6 ps optimistic. The buffers
+# keep their cells and places, and the delay cells serve from the tree on.
+export KEEP_INPUT_BUFFERS = 1

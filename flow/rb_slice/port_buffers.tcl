@@ -56,6 +56,9 @@ foreach bterm [$block getBTerms] {
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {[info exists ::env(KEEP_INPUT_BUFFERS)] && $::env(KEEP_INPUT_BUFFERS)} {
+        $buffer setDoNotTouch 1
+    }
     incr moved
 }
 set dbu [$block getDbUnitsPerMicron]
