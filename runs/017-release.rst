@@ -96,7 +96,40 @@ Results
 
 The slice's worst setup path is now inside ``u_diff`` (``length[195]`` to ``sum7[27]`` in
 ``u_slice2``, flat), 11 ps below run 015's worst. The top gained 26 ps of setup and 3.6 ps of
-hold and has 215 fewer cells. The causes of these three changes were not traced.
+hold and has 215 fewer cells.
+
+The 26 ps is a change of which path is worst, not a faster top. Run 015's worst setup path
+ran from ``u_ingress.data_q[0]`` to ``u_dispatch.row_q[30]`` (+57.0 ps) through three hold
+buffers (91.6 ps at SS) on the flip-flop's QN net ahead of its fanout. The final hold repair
+had put them there for the scan shift path to the next flip-flop of chain 33,
+``u_dispatch.row_base_q[1]``, so the functional path paid for them too. In run 017 the
+stitch puts ``u_ingress.data_q[1]`` behind ``data_q[0]``, that shift path holds by 22.3 ps
+without a buffer, and the functional path has +207.5 ps. Run 017's worst setup path is the
+collector's own carry chain from ``u_collect.base_q[2]`` to ``u_collect.out_data_q[63]``
+(+83.0 ps), which had +97.9 ps in run 015 and lost 15 ps to the new tree. The only input of
+the top that changed is the slice's timing view, whose PE input pin capacitance fell from
+13.3 to 0.7 fF once the input buffers stood at their pins. The top's synthesis reads that
+view, so it built another netlist (15,515 cells against 15,562), and placement, chain order,
+tree and hold repair followed from it. The gain is therefore not a margin that a later
+rebuild can be expected to keep.
+
+.. code-block:: text
+
+   015 SS  u_ingress.data_q[0]/QN 502.8, hold7929/Y 536.2, hold7930/Y 566.5, hold7931/Y 594.6
+   015 SS  arrival 1459.7 at u_dispatch.row_q[30], slack +57.0
+   017 SS  u_ingress.data_q[0]/QN 501.3, slack +207.5
+   015 SS  u_collect.base_q[2] to out_data_q[63]: arrival 1447.1, reconvergence 43.5, slack +97.9
+   017 SS  the same: arrival 1440.0, reconvergence 24.3, slack +83.0
+
+Hold also changed its worst path. Run 015 was limited by ``scan_in[25]`` into
+``u_slice6/scan_in[1]`` (+2.1 ps at FF), which run 017 holds by 8.6 ps, because its port
+buffer became a BUFx4 and the slice's ``clk`` pin arrives 3.6 ps earlier against the
+reference register. Run 017 is limited by the top's own shift path from
+``g_back[0].tap_result_q[33]`` to ``g_tap[2].tap_beat_q[122]`` (+5.7 ps). Of the 215 cells,
+hold buffers on shift paths fell by 203 and on the top's register-to-register paths by 176,
+while the clock tree grew by 166 buffers. Why the tree grew was not traced. These figures
+come from both runs rebuilt from commits ``8ad5a8e`` and ``accb986`` and timed in OpenSTA
+on sign-off's extraction and constraints, which gave sign-off's four slacks exactly.
 
 B0 (run 018)
 ------------
@@ -179,7 +212,8 @@ The layouts, views and ECOs of these runs were built target by target from an em
 folder (``make final-slice abstract-slice final-top abstract-top``, then the ECO and view
 targets of each level), and each sign-off run and own check was started on its own, two at
 a time. Then ``make -k signoff`` ran from a clean clone of commit ``c769720``, one step at a
-time on 8 threads, in about two hours. Every step passed (make's exit status 0), and each of
+time on 8 threads, in about two hours, and a later run from a clean clone of ``b8d36de`` on
+another machine of the same kind took 2 h 50 min, so the time is two to three hours. Every step passed (make's exit status 0), and each of
 its four whole sign-off runs gave the same figures as these runs, all but the bench's wall
 time. ``make -j`` is not supported: the stock flow's stages and the files that a stage
 leaves have no rules of their own.
