@@ -101,7 +101,7 @@ handoff_judged = python3 -c 'import hashlib, json, os, sys; \
 	sys.exit("handoff: %s says %s" % (sys.argv[1], verdict) if verdict not in "$(HANDOFF_VERDICTS)".split() \
 		else "handoff: %s judged other %s" % (sys.argv[1], ", ".join(stale)) if stale else None)'
 
-# STEPPING LAYOUTS RUN_SUFFIX. The block's own views are read by no sign-off run, so they
+# STEPPING LAYOUTS RUN_SUFFIX, for the 1 GHz grade too. The block's own views are read by no sign-off run, so they
 # are held only to be newer than the block's database. The eco freezes the scan chains,
 # so both steppings take the chain lists of the a0 stitch.
 define handoff_stepping
@@ -168,6 +168,8 @@ handoff:
 	$(call handoff_stepping,b0,$(B0_DIR),-b0)
 	$(handoff_eco)
 	$(call handoff_manifest,b0)
+	$(call handoff_stepping,g1000,$(G1000_DIR),-g1000)
+	$(call handoff_manifest,g1000)
 
 # whole sign-off of each level, one at a time, since one run can take 36 GB
 signoff-slice: final-slice abstract-slice
@@ -185,7 +187,8 @@ reset-x-top scan-sim-top reset-x-bad scan-sim-top-bad check-floorplan-top: | fin
 signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top figures-top flat-timing b0-count \
 	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
 	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
-	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0
+	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0 \
+	signoff-g1000
 
 # the release bars on every level and stepping, once make signoff has passed; an open item fails
 .PHONY: release
@@ -194,3 +197,5 @@ release: signoff
 	$(SIGNOFF) run signoff/rb_slice.toml -D variant=b0 --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-b0.release
 	$(SIGNOFF) run signoff/monza_rb.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb.release
 	$(SIGNOFF) run signoff/monza_rb.toml -D variant=b0 --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-b0.release
+	$(SIGNOFF) run signoff/rb_slice_g1000.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-g1000.release
+	$(SIGNOFF) run signoff/monza_rb_g1000.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-g1000.release
