@@ -180,3 +180,37 @@ The first full pass signed off the slice and left the top open on its unbuffered
      - The slice's sign-off with the 650 ps scan budget. The top's sign-off on ``scan_out``.
 
 The same review noted that the port buffers raise the top's placed cells to about 26,200, and that with the input buffers in place the PE inputs hold with B0's 10 ps by a few picoseconds only. Run 017 places 23,803 cells in the top, because its final hold repair keeps to the misses. Its PE inputs hold at FF by 6.3 ps flat, and the B0 layout of run 018 holds them by 1.3 ps with B0's 10 ps, flat and on the slice's views alike (``make flat-timing-b0``).
+
+1 GHz grade
+-----------
+
+The grade's plan was reviewed against the requirements and release 1.0's figures before any layout of it was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A0's slice holds 8,129 um\ :sup:`2` of cells, taps and macros in a 15,152 um\ :sup:`2` core (53.6%), so 54% leaves about 53 um\ :sup:`2`. Repair that grows the netlist by 13% reads 53.97%, by 14% 54.3%, in an outline that the drop-in cannot move. The top's middle rows are as full.
+     - high
+     - Both levels are placed and repaired at 1.000 ns with the grade's limits before any layout is committed, and area is added only within what 54% leaves.
+     - Run 019's trial (``runs/019-g1000.rst``): worst paths by unit, repair area and utilization (56.1% with A0's settings). The grade's routed slice at 53.7% in ``make g1000-figures-slice``, and the ``die_area_um2`` goals of ``rb_slice-g1000`` and ``monza_rb-g1000``.
+   * - G2
+     - The locked limits of release 1.0 bind a longest period of 1.176 ns, 5 ps hold uncertainty and 160 ps transition, and a variant cannot tighten them, so a grade closed at any period up to 1.176 ns or with 5 ps of hold uncertainty would pass sign-off.
+     - high
+     - Locked limits of the grade's own (1.000 ns, 10 ps hold uncertainty, 110 ps transition, A0's outline goals), included by sign-off configurations of the grade's own.
+     - Whole sign-off runs of ``rb_slice-g1000`` and ``monza_rb-g1000`` with ``--record`` (run 019).
+   * - G3
+     - Useful skew gives the top little. Its worst path started at an ingress port register, which sign-off holds near the mean clock arrival, and the SRAM clock advance is set by the macros' hold. The ingress path also carried three hold buffers for a short path from the same flip-flop.
+     - medium
+     - The SRAM advance is not a lever, port registers stay at the mean arrival, and a hold fix on a path that shares cells with a failing setup path goes on the short branch alone.
+     - Run 019's record names the worst setup paths of each level and the step that closed them. Both levels met 1.000 ns without the Vt, placement and skew attempts, so none was made.
+   * - G4
+     - The period, the root buffer at ``clk`` or region guides, put into files that A0's build reads without a switch, rebuild a different A0. B0's ECO then replays on a database that it was never proved on, and the release's record check fails.
+     - high
+     - Every setting of the grade is selected by ``GRADE = g1000``, with A0's value as the default, and the grade builds under ``build/g1000``.
+     - A0 and B0 rebuilt from a clean clone of the grade's commit (run 019's record): the same DEFs, netlists and views as runs 017 and 018, and the same GDS but for its dates. ``make signoff`` runs the grade after A0 and B0.

@@ -593,3 +593,69 @@ SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
 Write data, write address and read address reach the macros straight from registers, so hold at a macro pin is the launching register's clock-to-output against the macro's hold. With the macro's 50 ps hold derated by 10%, B0's 10 ps uncertainty and about 25 ps of minimum clock-to-output for a DFFHQN at FF, the macro clock must arrive at least 55 + 10 - 25 = 40 ps before the clock of the registers that drive it. The tree therefore hangs each macro's clock gate ahead of the register leaves, for an advance of 40 to 60 ps. The same advance gives the read path 40 ps more, and costs the write path 40 ps, which its single register stage leaves room for. The advance is sized for B0 in A0, because B0 cannot change the tree.
+
+1 GHz grade
+-----------
+
+The grade is the same RTL laid out afresh for 1.000 ns, as a drop-in for A0. It keeps A0's outline, pins, pin order and macro places, and carries B0's 10 ps hold uncertainty and 110 ps transition limit from the start, because it follows the fast-part correlation. Scan shift stays at 10 ns. The constraints and the layout take the grade from ``GRADE = g1000``, and every file reads as for A0 when it is not set, so A0 and B0 rebuild unchanged. The grade builds under ``build/g1000`` and is signed off as ``rb_slice-g1000`` and ``monza_rb-g1000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - A0
+     - grade
+   * - ``clk`` in ``func`` and the layout mode
+     - 1.176 ns
+     - 1.000 ns
+   * - hold uncertainty, transition limit
+     - 5 ps, 160 ps
+     - 10 ps, 110 ps
+   * - synthesis effort
+     - default
+     - high
+   * - slice core width
+     - from the netlist's area
+     - A0's, 189.594 um
+   * - slew repair before the tree
+     - 160 ps
+     - 160 ps, and 110 ps from the tree on
+   * - hold cells in the slice
+     - BUFx2 to BUFx4
+     - HB1xp67 to HB4xp67 as well, from the tree on
+   * - slice input buffers
+     - placed at their pins
+     - placed at their pins, and kept at their cells
+   * - top's clock tree
+     - root buffer placed by the tree builder
+     - BUFx12 at the ``clk`` pin ahead of the tree
+
+Grade area
+~~~~~~~~~~
+
+The slice's outline holds 8,182 um\ :sup:`2` of cells, taps and macros at 54%, which leaves 6,335 um\ :sup:`2` for standard cells beside 1,779 um\ :sup:`2` of macros and 68 um\ :sup:`2` of taps. A0 uses 6,275 um\ :sup:`2`. Placed and repaired at 1.000 ns with A0's settings, the slice met its clock on estimated wires but reached 6,652 um\ :sup:`2` (56.1%) after the tree. Three causes account for the difference. Repair to 110 ps during placement buffered every net that the placement estimates put over the limit, about 1,500 of them, where the routed A0 slice has 5. Hold with 10 ps of uncertainty took BUFx2 and BUFx4 cells for 3.7% of the cell area. The default synthesis at 1.000 ns gave 5,175 um\ :sup:`2`. The grade therefore repairs slew to 160 ps until the tree is built and to 110 ps from then on, where the estimates follow the routes, frees the kit's hold cells in the slice, and synthesizes at high effort (5,022 um\ :sup:`2`, with its estimate 61 ps nearer the clock). The routed slice then holds 6,286 um\ :sup:`2` (53.7%, run 019).
+
+The top has no utilization limit of its own. Its cell area rises from 4,030 um\ :sup:`2` in A0 to 4,482 um\ :sup:`2` (run 019), most of it hold buffers for the 10 ps uncertainty, within the top column's rows.
+
+Grade port budgets
+~~~~~~~~~~~~~~~~~~
+
+The block's budgets outside its ports stay 590 ps on the west edge and 470 ps at the PE ports, because the chip's wires and registers outside do not speed up with the block's clock. Inside the block a west port keeps 410 ps and a PE port 530 ps, less the 35 ps of setup uncertainty. The slice's budgets outside its own ports are built from the same parts as at 850 MHz (a tap register and 40 um of wire, the top's PE port buffer and the strip's wire, the block's 590 ps with the top's scan buffer and wire), none of which scales with the period, so they stay as they are and the time inside the slice shrinks by 176 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the slice (``func``)
+     - inside at 1.000 ns, less 35 ps setup uncertainty
+   * - ``sp_*``, ``res_*``, ``status_*``, ``rst_n``, ``scan_en``
+     - 0 to 300 ps
+     - 665 ps
+   * - ``pe_*``
+     - 0 to 530 ps
+     - 435 ps
+   * - ``scan_in``, ``scan_out``
+     - 0 to 650 ps
+     - 315 ps
+
+Latency stays 11 cycles, now 11.0 ns, and the workload's throughput stays 7,979 descriptors a kcycle, which is 18% more a second.
