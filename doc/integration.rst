@@ -205,10 +205,45 @@ B0 is an ECO on the routed A0 layouts that holds them to a hold uncertainty of 1
 
 The slice's cells were added to repair transitions over 110 ps, and the top's to repair transitions and the hold misses that 10 ps of uncertainty leaves. No cell was moved or removed.
 
+1 GHz grade
+-----------
+
+The grade is a third set of views of the same block, laid out afresh at 1.000 ns. Its LEF has A0's outline, pins, pin layers and pin order, and its macros stand where A0's do (``make g1000-dropin``), so the chip places it as A0. Its bump map, grid and straps are A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - 1 GHz grade (run 019)
+   * - ``clk``
+     - 1.176 ns
+     - 1.000 ns, scan shift still 10 ns
+   * - hold uncertainty and transition limit
+     - 5 ps and 160 ps in A0, 10 ps and 110 ps in B0
+     - 10 ps and 110 ps
+   * - port budgets outside the block
+     - west 590 ps, PE 470 ps
+     - the same, so 410 ps and 530 ps remain inside
+   * - ``clk`` pin
+     - about 60 um of wire to the tree's root buffer
+     - a BUFx12 at the pin drives the tree, and the block's views agree with the routed block within 1.0 ps on every port but ``scan_in[15]`` (1.02 ps)
+   * - power at TT, workload
+     - 290.9 mW (run 017)
+     - not measured, of which a slice 39.9 mW
+   * - IR drop from the bump map
+     - top 1.43%, slice 0.37%
+     - top not measured, slice 0.40%
+   * - latency
+     - 11 cycles, 12.9 ns
+     - 11 cycles, 11.0 ns
+
+The grade removes two weaknesses of release 1.0: the block views' offset of about 1.1 ps at every port, which came from the wire on the ``clk`` pin, and B0's thin hold at the top (+0.7 ps), since the grade's top holds by +7.0 ps with the same 10 ps. Its thinnest margin is setup at the top, +10.5 ps in sign-off and +8.7 ps flat at SS from ``s_axis_ptr_tlast`` into ``u_ingress.state_q[0]``, so the chip's budgets at the west ports must be met as stated. The views are written in the layout mode, as A0's, and the chip must treat ``rst_n`` as asynchronous in ``func``. ``make handoff`` puts the grade's views in ``build/handoff/g1000``, in the same folders as A0's.
+
 Deliverables
 ------------
 
-``make handoff`` writes the views of each stepping into ``build/handoff/a0`` and ``build/handoff/b0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+``make handoff`` writes the views of each stepping into ``build/handoff/a0`` and ``build/handoff/b0``, and the grade's into ``build/handoff/g1000``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
 
 .. list-table::
    :header-rows: 1
