@@ -213,4 +213,4 @@ The grade's plan was reviewed against the requirements and release 1.0's figures
      - The period, the root buffer at ``clk`` or region guides, put into files that A0's build reads without a switch, rebuild a different A0. B0's ECO then replays on a database that it was never proved on, and the release's record check fails.
      - high
      - Every setting of the grade is selected by ``GRADE = g1000``, with A0's value as the default, and the grade builds under ``build/g1000``.
-     - A0 and B0 rebuilt from a clean clone of the grade's commit (run 019's record): the same DEFs, netlists and views as runs 017 and 018, and the same GDS but for its dates. ``make signoff`` runs the grade after A0 and B0.
+     - A0 and B0 rebuilt from a clean clone of commit ``9936669``, which holds every change of the grade (run 019's record): the same DEFs, netlists and views as runs 017 and 018, and the same GDS but for its dates. ``make signoff`` runs the grade after A0 and B0.

@@ -312,16 +312,15 @@ a later repair. Which cells push them was not traced.
 A0 and B0
 ---------
 
-A clean clone of commit ``62b9548`` rebuilt A0 and B0 with ``make final-slice
-abstract-slice final-top abstract-top eco-b0-slice abstract-b0-slice eco-b0-top
-abstract-b0-top THREADS=8`` in 6 min 46 s. Every DEF, netlist, LEF and Liberty view of both
-levels and both steppings equals the one that runs 017 and 018 signed off, byte for byte, and
-each GDS equals it once the library and structure dates are left out. ``make equiv-b0-slice
-equiv-b0-top`` proved both B0 netlists equivalent to their A0 netlists register by register
-and to the RTL again. The commits since change only the grade's settings and targets, the
-documents, and ``flow/rb_slice/port_buffers.tcl`` and ``flow/flow.mk`` under the grade's
-switch. The whole sign-off runs of A0 and B0 were not repeated at this commit, and ``make
--k signoff`` was not run from a clean clone of it.
+A clean clone of commit ``9936669``, which holds every flow and constraint change of the
+grade, rebuilt A0 and B0 with ``make final-slice abstract-slice final-top abstract-top
+eco-b0-slice abstract-b0-slice eco-b0-top abstract-b0-top THREADS=8``. Every DEF, netlist,
+LEF and Liberty view of both levels and both steppings (25 files) equals the one that runs
+017 and 018 signed off, byte for byte, and each GDS equals it once the library and structure
+dates are left out. ``make equiv-b0-slice equiv-b0-top`` proved both B0 netlists equivalent
+to their A0 netlists register by register and to the RTL again. The commits after it change
+only documents. The whole sign-off runs of A0 and B0 were not repeated, and ``make -k
+signoff`` was not run from a clean clone.
 
 Not checked
 -----------

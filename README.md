@@ -13,13 +13,13 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 | level | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) |
 |---|---|---|---|
 | `rb_slice` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record` (`rb_slice-g1000`) |
-| `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **open**: the whole run with `--record` had not finished; every check of a first run passed but `ir`, which started before the slice's report existed |
+| `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **open**: the whole run with `--record` had not finished; in a first run every check that finished passed but `ir`, which started before the slice's report existed, and the run was stopped before its DRC ended |
 
-A0 is the routed layout of run 017 and B0 is its ECO (run 018), both built from the flow files of commit `accb986` ([runs/017-release.rst](runs/017-release.rst)). A clean clone of commit `62b9548` rebuilt both steppings of both levels with the same DEFs, netlists and views, byte for byte, and the same GDS but for its dates, and the B0 netlists were proved equivalent to A0 and to the RTL again. Their whole sign-off runs were not repeated at this commit, and `make -k signoff`, which now also builds and signs off the grade, was not run from a clean clone of it. From a clean clone of release 1.0 it passed every step in two to three hours on 8 threads (2 h and 2 h 50 min on two machines of the same kind).
+A0 is the routed layout of run 017 and B0 is its ECO (run 018), both built from the flow files of commit `accb986` ([runs/017-release.rst](runs/017-release.rst)). A clean clone of commit `9936669` rebuilt both steppings of both levels with the same DEFs, netlists and views, byte for byte, and the same GDS but for its dates, and the B0 netlists were proved equivalent to A0 and to the RTL again. Their whole sign-off runs were not repeated at this commit, and `make -k signoff`, which now also builds and signs off the grade, was not run from a clean clone of it. From a clean clone of release 1.0 it passed every step in two to three hours on 8 threads (2 h and 2 h 50 min on two machines of the same kind).
 
 The grade is the same RTL laid out afresh at 1.000 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make g1000-dropin`), so the chip can take its LEF as A0's. `GRADE = g1000` selects its settings, with A0's as the default, and it builds under `build/g1000` ([doc/spec.rst](doc/spec.rst), section 1 GHz grade). Both levels met 1.000 ns on their first routed layouts once the slice's area fitted its outline, so none of the plan's Vt, placement and clock attempts was needed. The grade's top drives its tree from a buffer at the `clk` pin, and its views agree with the routed block within 1.0 ps on every port but `scan_in[15]` (1.02 ps).
 
-What stays open is in [signoff/pending](signoff/pending): two surviving mutants that no legal stimulus tells apart from the design, the B0 limits, which sign-off cannot take from a variant's own file (the constraints carry them, and `make b0-limits` checks the B0 runs), and two misses of the grade's own checks, `scan_in[15]`'s view at 1.02 ps and 210 of the top's PE port buffers that the final repair moves up to 3.7 um off their pins' rows.
+What stays open is in [signoff/pending](signoff/pending): two surviving mutants that no legal stimulus tells apart from the design, the B0 limits, which sign-off cannot take from a variant's own file (the constraints carry them, and `make b0-limits` checks the B0 runs), and two misses of the grade's own checks, `scan_in[15]`'s view at 1.02 ps and 210 of the top's PE port buffers, which stand up to 3.7 um off their pins' rows after routing.
 
 The RTL was frozen again at commit `65f5575`, which gave the top 36 scan chains. The slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²), with the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
 
