@@ -230,10 +230,10 @@ The grade is a third set of views of the same block, laid out afresh at 1.000 ns
      - a BUFx12 at the pin drives the tree, and the block's views agree with the routed block within 1.0 ps on every port but ``scan_in[15]`` (1.02 ps)
    * - power at TT, workload
      - 290.9 mW (run 017)
-     - not measured, of which a slice 39.9 mW
+     - 324.0 mW, of which a slice 39.9 mW
    * - IR drop from the bump map
      - top 1.43%, slice 0.37%
-     - top not measured, slice 0.40%
+     - top 1.59%, slice 0.40%
    * - latency
      - 11 cycles, 12.9 ns
      - 11 cycles, 11.0 ns

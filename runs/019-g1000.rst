@@ -38,7 +38,7 @@ outline was not.
    * - area that timing-driven placement added
      - 289 um\ :sup:`2` (+5.0%)
      - 527 um\ :sup:`2` (+9.0%)
-     - 302 um\ :sup:`2`
+     - 315 um\ :sup:`2` (+5.5%)
    * - hold buffers
      - 1,760 (2.3% of cell area)
      - 2,147 (2.7%)
@@ -160,8 +160,8 @@ routed slice within 0.15 ps on every port.
 
 The grade's top drives its tree from a BUFx12 at the ``clk`` pin (``flow/g1000/clock_pin.tcl``,
 at x = 1.566 um, y = 339.12 um), placed after the tree is built and before the repair. The
-block's views then agree with the routed block within 1.0 ps on every port, where release
-1.0's read every port about 1.1 ps off.
+block's views then agree with the routed block within 1.0 ps on every port but
+``scan_in[15]`` (1.02 ps), where release 1.0's read every port about 1.1 ps off.
 
 Attempts
 --------
@@ -196,7 +196,7 @@ hold uncertainty and a 110 ps transition limit.
      - PASS
      - PASS
      - PASS
-     - not finished
+     - PASS
    * - setup at SS
      - +68.4 ps
      - +59.3 ps
@@ -231,20 +231,20 @@ hold uncertainty and a 110 ps transition limit.
      - 28.9 ps
      - 24.5 ps
      - 25.7 ps
-     - 24.5 ps
+     - 23.5 ps
    * - IR drop
      - 0.37%
      - 0.40%
      - 1.43%
-     - not measured
+     - 1.59%
    * - power at TT, workload
      - 35.9 mW
      - 39.9 mW
      - 290.9 mW (block)
-     - not measured (block)
+     - 324.0 mW (block)
 
 The slice's worst setup path is in the merge loop, from ``g_bank[1].u_bank.forward_none`` to
-``g_bank[1].u_bank.u_add.small_q[0]`` (+59.3 ps), and its worst hold path is a shift path in
+``g_bank[1].u_bank.u_add.small_q[0]`` (+59.3 ps), and its worst hold path is in
 ``u_intake`` (``lane_entry[0][1]`` to ``lane_entry[0][0]``, +7.5 ps at FF). The top's worst
 setup path enters at ``s_axis_ptr_tlast`` and ends at ``u_ingress.state_q[0]`` (+10.5 ps),
 an input with the block's 590 ps outside and the ingress decode inside, and its worst hold
@@ -263,6 +263,9 @@ branch alone is the first step if the ingress ever misses.
    rb_slice-g1000  max slew hold8360/Y 0.110000 0.109245 0.000755 (MET)
    monza_rb-g1000  func SS setup s_axis_ptr_tlast -> u_ingress.state_q[0] 0.0105 slack (MET)
    monza_rb-g1000  func FF hold u_spine.mid_result_credit_q[0] -> tap_result_credit_q[0] 0.0070 slack (MET)
+   monza_rb-g1000  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   monza_rb-g1000  drc: the deck ran on 327 of the die's 1632 windows
+   monza_rb-g1000  ir: Percentage drop 1.59 % (VDD), 1.53 % (VSS)
 
 
 Own checks

@@ -24,3 +24,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,monza_rb,b0,0.0745,0.000,0.0027,0,0,4045.0,B0 ECO on run 017 with the B0 slice views: 210 cells added (33 hold buffers)
 019,rb_slice,trial,0.0614,0.000,0.0194,0,0,6652.2,1.000 ns with A0's settings and the grade's limits: setup met after the tree and 56.1% utilization
 019,rb_slice,final,0.0593,0.000,0.0075,0,0,6286.1,1 GHz grade: slew to 160 ps before the tree, hold cells from the tree on, synthesis at high effort; 53.7%
+019,monza_rb,final,0.0105,0.000,0.0070,0,0,4481.6,1 GHz grade on the run 019 slice views: root buffer at the clk pin; four hold buffers on the worst setup path at s_axis_ptr_tlast

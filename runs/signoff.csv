@@ -52,6 +52,32 @@ monza_rb-b0,setup_slack_ns,0.082982
 monza_rb-b0,synth_cells,15515
 monza_rb-b0,timed_endpoints,36355
 monza_rb-b0,wire_length_um,350211
+monza_rb-g1000,bench_cycles,3206
+monza_rb-g1000,bench_descriptors_per_kcycle,7979
+monza_rb-g1000,bench_heavy_descriptors_per_kcycle,6290
+monza_rb-g1000,bench_light24_descriptors_per_kcycle,2806
+monza_rb-g1000,bench_light5_descriptors_per_kcycle,2223
+monza_rb-g1000,bench_light_entries_reached,2048
+monza_rb-g1000,bench_light_mixed_descriptors_per_kcycle,2724
+monza_rb-g1000,bench_records288_per_kcycle,1686
+monza_rb-g1000,bench_records450_per_kcycle,1101
+monza_rb-g1000,bench_rows15_descriptors_per_kcycle,2159
+monza_rb-g1000,bench_rows20444_descriptors_per_kcycle,3559
+monza_rb-g1000,bench_rows288_descriptors_per_kcycle,7977
+monza_rb-g1000,bench_rows450_descriptors_per_kcycle,7985
+monza_rb-g1000,cell_area_um2,4481.56
+monza_rb-g1000,core_area_um2,157466
+monza_rb-g1000,die_area_um2,158479
+monza_rb-g1000,excepted_endpoints,4
+monza_rb-g1000,exceptions,6
+monza_rb-g1000,hold_slack_ns,0.006964
+monza_rb-g1000,max_delays_ns,0.41
+monza_rb-g1000,period_ns,1
+monza_rb-g1000,power_mw,324.001
+monza_rb-g1000,setup_slack_ns,0.010532
+monza_rb-g1000,synth_cells,15499
+monza_rb-g1000,timed_endpoints,36355
+monza_rb-g1000,wire_length_um,352138
 rb_slice-a0,bench_cycles,3206
 rb_slice-a0,bench_descriptors_per_kcycle,7979
 rb_slice-a0,bench_heavy_descriptors_per_kcycle,6290

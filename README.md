@@ -8,12 +8,12 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 ## Status
 
-**Release 1.1** adds the 1 GHz grade (run 019) to release 1.0's A0 and B0, which stay as released. The grade's slice is signed off at 1.000 ns, and the top's whole sign-off run had not finished when this README was written. The grade's figures come from the layouts of commit `3098add`, which the later commits do not change, and its record is [runs/019-g1000.rst](runs/019-g1000.rst).
+**Release 1.1** is declared at the commit that carries this README. It adds the 1 GHz grade (run 019) to release 1.0's A0 and B0, which stay as released. Both levels of the grade are signed off at 1.000 ns, with SIGNOFF PASS in whole runs with `--record` (`rb_slice-g1000` and `monza_rb-g1000`). The grade's figures come from the layouts of commit `3098add`, which the later commits do not change, and its record is [runs/019-g1000.rst](runs/019-g1000.rst).
 
 | level | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) |
 |---|---|---|---|
 | `rb_slice` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record` (`rb_slice-g1000`) |
-| `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **open**: the whole run with `--record` had not finished; in a first run every check that finished passed but `ir`, which started before the slice's report existed, and the run was stopped before its DRC ended |
+| `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record` (`monza_rb-g1000`) |
 
 A0 is the routed layout of run 017 and B0 is its ECO (run 018), both built from the flow files of commit `accb986` ([runs/017-release.rst](runs/017-release.rst)). A clean clone of commit `9936669` rebuilt both steppings of both levels with the same DEFs, netlists and views, byte for byte, and the same GDS but for its dates, and the B0 netlists were proved equivalent to A0 and to the RTL again. Their whole sign-off runs were not repeated at this commit, and `make -k signoff`, which now also builds and signs off the grade, was not run from a clean clone of it. From a clean clone of release 1.0 it passed every step in two to three hours on 8 threads (2 h and 2 h 50 min on two machines of the same kind).
 
@@ -35,15 +35,15 @@ The RTL was frozen again at commit `65f5575`, which gave the top 36 scan chains.
 | slice utilization | 54% | 53.6% | 53.6% | 53.7% | sign-off placement |
 | die area | slice at most 15,550 um², block at most 160,000 um² | 15,445 and 158,479 um² | frozen | 15,445 and 158,479 um², A0's outline | sign-off goals |
 | channels between slices | at most 10 um | 4.06 um | frozen | 4.06 um | `make figures-top` |
-| clock transition at TT | at most 60 ps | slice 28.9 ps, top 25.7 ps | frozen tree | slice 24.5 ps, top 24.5 ps | sign-off clocks |
-| IR drop | slice 0.75%, top 2.25% from the bump map | slice 0.37%, top 1.43% | slice 0.37%, top 1.43% | slice 0.40%, top not measured | sign-off ir |
-| power at TT, workload | | slice 35.9 mW, block 290.9 mW | slice 35.9 mW, block 290.9 mW | slice 39.9 mW, block not measured | sign-off power |
+| clock transition at TT | at most 60 ps | slice 28.9 ps, top 25.7 ps | frozen tree | slice 24.5 ps, top 23.5 ps | sign-off clocks |
+| IR drop | slice 0.75%, top 2.25% from the bump map | slice 0.37%, top 1.43% | slice 0.37%, top 1.43% | slice 0.40%, top 1.59% | sign-off ir |
+| power at TT, workload | | slice 35.9 mW, block 290.9 mW | slice 35.9 mW, block 290.9 mW | slice 39.9 mW, block 324.0 mW | sign-off power |
 | SLVT share | at most 25% | slice 2.5%, top 1.0% | slice 2.5%, top 1.0% | slice 5.6%, top 1.0% | `scripts/check_figures.py` |
 | timing views against the routed level | | slice within 0.13 ps; block up to 1.2 ps optimistic at every port | the same | slice within 0.19 ps; block within 1.0 ps but `scan_in[15]` (1.02 ps) | `make check-views`, `check-views-b0`, `g1000-check-views` |
 | descriptor latency | at most 13 cycles | 11 cycles on every port, asserted by the bench | same RTL | 11 cycles (11.0 ns), same RTL | bench `latency` |
 | workload throughput | at least 7,600 descriptors a kcycle | 7,979 | same RTL | 7,979 | sign-off goal |
 | cells, synthesis | slice 52,000, top 30,000 (estimates 26,000 and 15,000) | slice 34,782, top 15,515 | same netlists | slice 34,153, top 15,499 | sign-off size |
-| cells, placed | block about 223,000 and 64 SRAMs | slice 41,240, top 23,803, block 353,723 with 56 SRAMs (293,704 at synthesis) | slice 41,286, top 24,013, block 354,301 | slice 41,433, top 27,407 | sign-off placement, levels |
+| cells, placed | block about 223,000 and 64 SRAMs | slice 41,240, top 23,803, block 353,723 with 56 SRAMs (293,704 at synthesis) | slice 41,286, top 24,013, block 354,301 | slice 41,433, top 27,407, block 358,871 | sign-off placement, levels |
 | scan shift | every chain | 36 top chains: 32 of 2,101 to 2,102 flip-flops through the slices, 4 of 1,742 to 1,743 | the same chains | all 36 chains | `make scan-sim-slice scan-sim-top`, `scan-sim-b0-slice scan-sim-b0-top`, `g1000-scan-sim-slice g1000-scan-sim-top` |
 | four-state reset | no control output unknown | slice 8 and top 30 outputs known over 400 cycles | the same | slice 8 and top 30 outputs known | `make reset-x-slice reset-x-top`, `reset-x-b0-slice reset-x-b0-top`, `g1000-reset-x-slice g1000-reset-x-top` |
 | bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | 15 of 15; 100% and 100%; 100% and 95% of the slice's mutants | sign-off |
