@@ -5,10 +5,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
-# the b0 stepping tightens hold and transition on the frozen a0 layout
+# The b0 stepping tightens hold and transition on the frozen a0 layout. The c0 stepping
+# is laid out afresh with b0's margins, and c1 is its metal change.
 set stepping a0
-if {[info exists ::env(STEPPING)]} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne ""} {
     set stepping $::env(STEPPING)
+}
+if {$stepping ni {a0 b0 c0 c1}} {
+    error "clock.sdc: unknown stepping $stepping"
 }
 
 # The 1 GHz grade is a layout of its own from the same RTL. It follows the fast-part
@@ -29,7 +33,7 @@ if {$mode eq "shift"} {
 }
 set hold_uncertainty 5
 set max_transition 160
-if {$stepping eq "b0"} {
+if {$stepping in {b0 c0 c1}} {
     set hold_uncertainty 10
     set max_transition 110
 }
@@ -47,7 +51,8 @@ set_timing_derate -late -net_delay 1.05
 # Before the tree, the grade's placement repairs slew to A0's limit. The estimates of
 # placement put 1,571 of the slice's nets over 110 ps, where the routed A0 slice has 5, and
 # buffering them all filled the outline past 54%. From the tree on the limit is 110 ps.
-if {$grade eq "g1000" && $mode eq "layout" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+# C0 does the same.
+if {($grade eq "g1000" || $stepping eq "c0") && $mode eq "layout" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set max_transition 160
 }
 set_max_transition $max_transition [current_design]

@@ -24,6 +24,9 @@ read_sdc $::env(LAYOUT_SDC)
 if {[info exists ::env(HOLD_MARGIN_PS)]} {
     source $::env(PROJECT_DIR)/flow/port_margin.tcl
 }
+if {[info exists ::env(HOLD_AFTER_INPUT_BUFFERS)] && $::env(HOLD_AFTER_INPUT_BUFFERS)} {
+    source $::env(PROJECT_DIR)/flow/input_nets.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -83,7 +83,13 @@ proc distance {inst point} {
     expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
-# scan flops in serpentine order
+# Scan flops in serpentine order. Flops east of SCAN_EAST_FROM (um), such as the spare
+# flip-flops of the port strip, come last in one run from south to north, so that the
+# chain crosses the slices twice and not at every row strip.
+set east_from {}
+if {[info exists ::env(SCAN_EAST_FROM)]} {
+    set east_from [expr {int($::env(SCAN_EAST_FROM) * $dbu)}]
+}
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -92,6 +98,10 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set row [expr {($y - [$core yMin]) / $strip}]
     set along [expr {$row % 2 ? -$x : $x}]
+    if {$east_from ne {} && $x > $east_from} {
+        set row [expr {[$core yMax] / $strip + 1}]
+        set along $y
+    }
     lappend flops [list $inst $row $along]
 }
 set flops [lsort -integer -index 2 $flops]

@@ -36,7 +36,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # the reset synchronizer's stages stay out of the chains
 export SCAN_EXCLUDE = u_reset_sync.sync_first_q* u_reset_sync.sync_second_q*
 
-# the settings of a grade, over those above
-ifneq ($(GRADE),)
-include $(PROJECT_DIR)/flow/monza_rb/$(GRADE).mk
+# the settings of a grade or of a stepping laid out afresh, over those above
+ifneq ($(LAYOUT_VARIANT),)
+include $(PROJECT_DIR)/flow/monza_rb/$(LAYOUT_VARIANT).mk
 endif

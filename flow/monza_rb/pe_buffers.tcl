@@ -17,15 +17,15 @@ if {![llength $strip_rows]} {
 set row_height [expr {[lindex $strip_rows 1 0] - [lindex $strip_rows 0 0]}]
 set first_y [lindex $strip_rows 0 0]
 
-# free x in each row, up to its tap at the east end
+# free x in each row, up to its tap or spare cells at the east end
 set free {}
 foreach row $strip_rows {
     lassign $row y left right
     set limit $right
     foreach inst [$block getInsts] {
-        if {![string match PORT_STRIP_TAP_* [$inst getName]]} continue
+        if {![string match PORT_STRIP_TAP_* [$inst getName]] && ![string match spare_* [$inst getName]]} continue
         set box [$inst getBBox]
-        if {[$box yMin] == $y} {
+        if {[$box yMin] == $y && [$box xMin] >= $left} {
             set limit [expr {min($limit, [$box xMin])}]
         }
     }
@@ -62,6 +62,10 @@ foreach bterm [$block getBTerms] {
         $buffer setOrient $orient
         $buffer setLocation $next $y
         $buffer setPlacementStatus PLACED
+        if {[info exists ::env(PE_BUFFERS_FIXED)] && $::env(PE_BUFFERS_FIXED)} {
+            $buffer setPlacementStatus LOCKED
+            $buffer setDoNotTouch 1
+        }
         lset free $index 0 [expr {$next + $width}]
         if {$step != 0} {
             incr spilled

@@ -36,7 +36,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rb_slice/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# the settings of a grade, over those above
-ifneq ($(GRADE),)
-include $(PROJECT_DIR)/flow/rb_slice/$(GRADE).mk
+# the settings of a grade or of a stepping laid out afresh, over those above
+ifneq ($(LAYOUT_VARIANT),)
+include $(PROJECT_DIR)/flow/rb_slice/$(LAYOUT_VARIANT).mk
 endif
