@@ -10,6 +10,9 @@ include flow/floorplan_check.mk
 include flow/eco.mk
 include flow/view_check.mk
 include flow/grade.mk
+include flow/c0.mk
+include flow/c1.mk
+include flow/rebuild.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -68,6 +71,12 @@ check-bad-inputs:
 	grep -q "FAIL pin order: position 4 holds in_data\[0\] in the reference, in_data\[1\] in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
 	grep -q "FAIL outline: SIZE 20 x 10 um in the reference, 22 x 10 um in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
 	grep -q "FAIL macro place: u_ram1 (fakeregfile_128x64): FIXED (10 0.5) FN in the reference, FIXED (10.54 0.5) FN in the grade" $(BUILD_DIR)/checks/check_dropin_bad.log
+	! python3 scripts/manifest.py check a0 tests/cases/manifest_bad/layouts tests/cases/manifest_bad/a0.txt > $(BUILD_DIR)/checks/manifest_bad.log
+	grep -q "FAIL rb_slice/final.gds: manifest 67e7d5dc[0-9a-f]*, build 95c42e6c" $(BUILD_DIR)/checks/manifest_bad.log
+	grep -q "PASS monza_rb/final.gds" $(BUILD_DIR)/checks/manifest_bad.log
+	grep -q "PASS monza_rb/route/results/asap7/monza_rb/base/6_final.spef" $(BUILD_DIR)/checks/manifest_bad.log
+	grep -q "PASS monza_rb/monza_rb_tt.lib" $(BUILD_DIR)/checks/manifest_bad.log
+	grep -q "manifest a0 fails: 1 failure in" $(BUILD_DIR)/checks/manifest_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top

@@ -1,0 +1,3 @@
+module monza_rb (clk);
+  input clk;
+endmodule

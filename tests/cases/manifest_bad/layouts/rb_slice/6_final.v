@@ -1,0 +1,3 @@
+module rb_slice (clk);
+  input clk;
+endmodule

@@ -75,6 +75,8 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make figures-slice`, `make figures-top`, `make figures-b0-slice`, `make figures-b0-top` | SLVT share, utilization, channels, hold-buffer share and clock transition of the routed layouts |
 | `make check-floorplan-top` | the top's scan ports, PE port buffers, port strip and strip taps on its placed and routed layouts |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and both steppings, with the ECO script and its proofs and sign-off reports, in `build/handoff/` |
+| `make manifest-a0`, `manifest-b0`, `manifest-g1000` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
+| `make rebuild-check-a0`, `rebuild-check-b0`, `rebuild-check-g1000` | a clone of the committed HEAD under `build/rebuild/`, whose own build folder makes the stepping's layouts and views, checked file by file against its manifest |
 
 ## Layout of the repository
 
