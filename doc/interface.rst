@@ -226,6 +226,8 @@ Descriptor credits
 
 Each slice holds 16 descriptor credits after reset. A descriptor costs one credit, and each cycle with ``pe<n>_desc_credit`` high returns one. The PE cluster must never hold more than 16 credits' worth of descriptors, and must not return a credit that it has not been given. The PE clusters are reset with the block, so credits restart at 16 after every reset.
 
+In stepping C1 each slice holds 32 descriptor credits after reset, for PE clusters with a 32-entry descriptor queue. The PE cluster must then never hold more than 32 credits' worth of descriptors, and credits restart at 32 after every reset. A slice issues no descriptor while it holds no credit, so with 32 descriptors outstanding on a port and no credit returned, the 33rd waits until a credit comes back. Every other figure of this document is the same in C1.
+
 Latency
 -------
 
@@ -336,7 +338,7 @@ A configuration beat is accepted only when the previous range has drained: every
 Malformed input
 ---------------
 
-.. list-table:: Status flags (``status_flags``), sticky until reset
+.. list-table:: Status flags (``status_flags``), sticky until reset (C1: until the next configuration beat)
    :header-rows: 1
 
    * - bit
@@ -361,12 +363,14 @@ Malformed input
      - a packet whose first beat has ``tuser`` = 0
      - the packet is dropped up to ``tlast``
 
+In stepping C1 the flags belong to the range in flight. The rising edge at which a configuration beat is accepted clears every flag, and a flag whose condition is met in the cycle that ends at that edge is set at the same edge, so it stays set. Since a configuration beat's own flags (bits 0 and 5) are set at the edge after the one that accepts it, they belong to its range and are kept. Flags set during a range stay set until the next configuration beat is accepted or reset, so software reads the flags of the range in flight without resetting the block. A packet whose first beat has ``tuser`` = 0 is no configuration beat and clears nothing. A0, B0, the 1 GHz grade and C0 keep every flag until reset.
+
 After any of these the next good range runs exactly. A configuration beat with ``tuser`` = 1 that arrives inside a packet is taken as a pointer beat, since only a packet's first beat is a configuration.
 
 Reset
 -----
 
-The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's outputs are at their reset values from edge r + 2 and the slices' from edge r + 4, so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. While reset is asserted, and until the cycle named below, ``s_axis_ptr_tready`` and every ``pe<n>_part_ready`` are low, ``m_axis_res_tvalid`` and every ``pe<n>_desc_valid`` are low, and ``status_flags`` is 0 until a transfer sets a flag. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16.
+The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's outputs are at their reset values from edge r + 2 and the slices' from edge r + 4, so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. While reset is asserted, and until the cycle named below, ``s_axis_ptr_tready`` and every ``pe<n>_part_ready`` are low, ``m_axis_res_tvalid`` and every ``pe<n>_desc_valid`` are low, and ``status_flags`` is 0 until a transfer sets a flag. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16, and at 32 in C1.
 
 The merge macros are not reset, so each bank writes every entry free after reset before the slice accepts a partial.
 

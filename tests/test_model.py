@@ -398,6 +398,153 @@ def test_row_numbers_and_addresses_wrap(wrong):
         assert rng.split_rows[0].address == 0xFFFFFFF0
 
 
+
+# stepping c1: 32 credits, and flags cleared by the edge that takes a configuration beat
+
+def lower_range(surplus=False):
+    # rows 0 and 2 split, and the second pointer lower than the first, which sets bit 3
+    return [m.config_beat(0, 3, 0, 16)] + m.pointer_beats([100, 150, 120, 200] + [0] * (8 if surplus else 0))
+
+
+def no_config_packet():
+    # a packet whose first beat has tuser = 0, and a beat with tuser = 1 inside it
+    beats = m.pointer_beats([0] * 16)
+    beats[1].user = 1
+    return beats
+
+
+STRAY = (3, 0, f32(1.0))
+
+
+@cases
+def test_c1_credits_after_reset(wrong):
+    # 33 chunks on port 0: the 33rd waits with 32 outstanding and no credit returned
+    model = m.Model(stepping="c1")
+    packet = m.range_packet(0, [16] * (34 if wrong else 33))
+    with outcome(wrong):
+        assert model.credits == [32] * 8
+        for _ in range(2):
+            rng, = model.run(packet)
+            assert model.credits[0] == 0
+            assert [d.sequence for d in model.waiting[0]] == [32]
+            assert len(rng.descriptors[0]) == 33
+            assert model.credit(0) == [rng.descriptors[0][32]]
+            assert model.credit(0) == [] and model.credits[0] == 1
+            model.reset()
+            assert model.credits == [32] * 8
+            assert model.waiting[0] == [] and model.sequence == [0] * 8
+
+
+@cases
+def test_c1_flags_cleared_between_ranges(wrong):
+    model = m.Model(stepping="c1")
+    first, = model.run(lower_range())
+    model.merge(first, [STRAY])
+    assert model.flags == m.FLAG_ORDER | m.FLAG_STRAY
+    ranges = model.run(GOOD[1:] if wrong else GOOD)
+    with outcome(wrong):
+        assert len(ranges) == 1
+        assert model.flags == 0
+        assert [fields(d) for d in ranges[0].descriptors[0]] == good_descriptors()
+        # a stray at the edge that takes the configuration, or after it, stays set
+        model.merge(first, [STRAY])
+        assert model.flags == m.FLAG_STRAY
+
+
+@cases
+def test_c1_flags_kept_within_range(wrong):
+    model = m.Model(stepping="c1")
+    beats = lower_range(surplus=True)
+    if wrong:
+        beats.append(m.config_beat(0, 2, 0, 16, last=1))
+    rng, = model.run(beats)
+    model.merge(rng, [STRAY])
+    with outcome(wrong):
+        assert rng.rows == 3
+        assert model.flags == m.FLAG_ORDER | m.FLAG_LONG | m.FLAG_STRAY
+        model.run(GOOD)
+        assert model.flags == 0
+
+
+@cases
+@pytest.mark.parametrize("chunk_size, row_count, last", [(65, 2, 0), (16, 0, 0), (16, 2, 1)],
+                         ids=["chunk_size", "rows", "tlast"])
+def test_c1_config_flag_kept(chunk_size, row_count, last, wrong):
+    # a rejected configuration clears the flags of the range before it and keeps its own bit 0
+    model = m.Model(stepping="c1")
+    model.run(lower_range())
+    if wrong:
+        chunk_size, row_count, last = 16, 2, 0
+    beats = [m.config_beat(0, row_count, 0, chunk_size, last=last)]
+    if not last:
+        beats += m.pointer_beats([0, 20, 40])
+    ranges = model.run(beats)
+    with outcome(wrong):
+        assert ranges == []
+        assert model.flags == m.FLAG_CONFIG
+
+
+@cases
+def test_c1_no_config_flag_kept(wrong):
+    # bit 5 set after a configuration beat belongs to its range
+    model = m.Model(stepping="c1")
+    beats = lower_range() + GOOD + no_config_packet()
+    if wrong:
+        beats = lower_range() + no_config_packet() + GOOD
+    model.run(beats)
+    with outcome(wrong):
+        assert model.flags == m.FLAG_NO_CONFIG
+
+
+@cases
+def test_c1_packet_without_config_clears_nothing(wrong):
+    model = m.Model(stepping="c1")
+    beats = no_config_packet()
+    if wrong:
+        beats[0].last = 1
+    first, = model.run(lower_range())
+    model.run(beats)
+    with outcome(wrong):
+        assert model.flags == m.FLAG_ORDER | m.FLAG_NO_CONFIG
+        model.merge(first, [STRAY])
+        ranges = model.run(GOOD)
+        assert len(ranges) == 1 and model.flags == 0
+
+
+@cases
+@pytest.mark.parametrize("stepping", [None, "a0", "b0", "c0"])
+def test_released_flags_sticky_and_16_credits(stepping, wrong):
+    if wrong:
+        stepping = "c1"
+    model = m.Model() if stepping is None else m.Model(stepping=stepping)
+    bad_config = [m.config_beat(0, 2, 0, 15)] + m.pointer_beats([0, 20, 40])
+    ranges = model.run(lower_range() + bad_config + GOOD)
+    with outcome(wrong):
+        assert len(ranges) == 2
+        assert model.flags == m.FLAG_ORDER | m.FLAG_CONFIG
+        model.reset()
+        assert model.flags == 0 and model.credits == [16] * 8
+        rng, = model.run(m.range_packet(0, [16] * 33))
+        assert model.credits[0] == 0
+        assert [d.sequence for d in model.waiting[0]] == list(range(16, 33))
+        assert model.credit(0, 16) == rng.descriptors[0][16:32]
+        with pytest.raises(ValueError):
+            model.credit(1)
+
+
+@cases
+def test_stepping_flag(wrong, capsys):
+    m.main(["figures"] if wrong else ["--stepping", "c1", "figures"])
+    released = m.main(["figures"])
+    out = capsys.readouterr().out.split("stepping ")
+    with outcome(wrong):
+        assert released == 0
+        assert out[1] == "c1\ndescriptor credits 32\nstatus flags cleared by each configuration beat\n"
+        assert out[2] == "a0\ndescriptor credits 16\nstatus flags sticky until reset\n"
+        with pytest.raises(ValueError):
+            m.Model(stepping="c2")
+
+
 # merging
 
 @cases
