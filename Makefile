@@ -10,6 +10,7 @@ include flow/floorplan_check.mk
 include flow/eco.mk
 include flow/view_check.mk
 include flow/grade.mk
+include flow/spares.mk
 include flow/c0.mk
 include flow/c1.mk
 include flow/rebuild.mk
@@ -77,6 +78,24 @@ check-bad-inputs:
 	grep -q "PASS monza_rb/route/results/asap7/monza_rb/base/6_final.spef" $(BUILD_DIR)/checks/manifest_bad.log
 	grep -q "PASS monza_rb/monza_rb_tt.lib" $(BUILD_DIR)/checks/manifest_bad.log
 	grep -q "manifest a0 fails: 1 failure in" $(BUILD_DIR)/checks/manifest_bad.log
+	! python3 scripts/check_spares.py tests/cases/spares_bad/spares_bad.def tests/cases/spares_bad/scan_chains.txt \
+		--eco tests/cases/spares_bad/eco.txt > $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL ties: spare_1_nand2_0 B is on n_logic, not on a tie of island 1" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL ties: spare_2_inv_1 A is on spare_1_low, not on a tie of island 2" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL outputs: spare_0_xor2 Y drives f1 D on x_stray" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL outputs: spare_1_tielo L drives spare_2_inv_1 A on spare_1_low" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL clock: spare_1_flop CLK is on clk, driven by port clk, not by the tree" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL scan enable: spare_2_flop SE comes from scan_en, inverted, the other scan flip-flops' from scan_en" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL chain: spare_1_flop QN does not reach port scan_out\[0\]" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL chain: spare_2_flop is in no chain of the list" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL reach: far_and (AND2x2_ASAP7_75t_L) at (50.16, 27.14) has its second-nearest island 45.63 um away" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL island: island 2 lacks xor2" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL island: spare_1_nand3 (NAND3x1_ASAP7_75t_L) does not follow spare_N_KIND" $(BUILD_DIR)/checks/check_spares_bad.log
+	grep -q "FAIL island: spare_0_buf is a BUFx4_ASAP7_75t_L, not a BUFx2_ASAP7_75t_L" $(BUILD_DIR)/checks/check_spares_bad.log
+	! grep -q "spare_0_nand2_0\|TAP_0\|FILLER_0" $(BUILD_DIR)/checks/check_spares_bad.log
+	! python3 scripts/check_spares.py tests/cases/spares_bad/spares_bad.def tests/cases/spares_bad/scan_chains.txt \
+		--eco tests/cases/spares_bad/eco_short.txt > $(BUILD_DIR)/checks/check_spares_eco_bad.log
+	grep -q "FAIL input: tests/cases/spares_bad/eco_short.txt line 2: not 'instance pin net'" $(BUILD_DIR)/checks/check_spares_eco_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top

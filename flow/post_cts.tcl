@@ -18,6 +18,20 @@ if {[llength $extra]} {
 }
 puts "sram clocks: [llength $extra] buffers behind the gates taken out"
 
+# The spare flip-flops stay free until they are clocked, since the tree builder stops on a
+# dont_touch sink. From here on they keep their cell, because the repairs resized half of
+# the top's to SDFHx2 and SDFHx4 for the long links of the port strip's chain.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+if {$spare_flops} {
+    puts "spares: $spare_flops flip-flops kept at their cells"
+}
+
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

@@ -10,7 +10,8 @@ export PE_BUFFERS_FIXED = 1
 
 # Spare islands in the column, twice as dense beside the ingress, dispatch and collector,
 # and in the port strip against its taps. One column of islands 16 um apart keeps two
-# within 25 um of the column's far edge, and the strip's 20.5 um keep two of its own.
+# within 25 um of the column's far edge. The strip's islands stand 19.7 um apart with the
+# outer ones 4 um from its ends, so that its end rows keep two within 25 um.
 export SPARE_GRID = {0.54 0.54 36.396 255.0 1 16 5.4} {0.54 255.0 36.396 425.0 2 10 5.4} \
-	{0.54 425.0 36.396 677.43 1 16 5.4} {233.172 0.54 233.172 677.43 1 33 2.0}
+	{0.54 425.0 36.396 677.43 1 16 5.4} {233.172 -5.85 233.172 683.8 1 35 2.0}
 export SCAN_EAST_FROM = 229.0
