@@ -659,3 +659,130 @@ The block's budgets outside its ports stay 590 ps on the west edge and 470 ps at
      - 315 ps
 
 Latency stays 11 cycles, now 11.0 ns, and the workload's throughput stays 7,979 descriptors a kcycle, which is 18% more a second.
+
+Stepping C0
+-----------
+
+C0 is the block's next base-layer stepping. It is the RTL of release 1.0 laid out afresh at 1.176 ns in A0's outline, pins, pin order and macro places, with B0's 10 ps hold uncertainty and 110 ps transition limit bound by locked limits of its own, and with spare cells at both levels so that a later functional change can be made in metal alone. ``STEPPING = c0`` selects every setting, A0's values stay the default, and an unknown stepping stops the constraints and the make files. C0 builds under ``build/c0`` and is signed off as ``rb_slice-c0`` and ``monza_rb-c0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - A0
+     - C0
+   * - hold uncertainty, transition limit
+     - 5 ps, 160 ps
+     - 10 ps, 110 ps, and 160 ps before the tree
+   * - synthesis effort
+     - default
+     - high
+   * - slice core width
+     - from the netlist's area
+     - A0's, 189.594 um
+   * - hold cells in the slice
+     - BUFx2 to BUFx4
+     - HB1xp67 to HB4xp67 as well, from the tree on
+   * - slice input buffers
+     - placed at their pins
+     - placed at their pins, and kept at their cells
+   * - hold fixes at an input
+     - anywhere on the path
+     - behind the input's buffer, on the branches that need them
+   * - last slew repair of the slice
+     - none
+     - to 99 ps, 10% under the limit
+   * - PE port buffers
+     - placed in the strip and legalized with the rest
+     - fixed where they are placed, at their pins' rows
+   * - top's clock tree
+     - root buffer placed by the tree builder
+     - BUFx12 at the ``clk`` pin ahead of the tree
+   * - spare cells
+     - none
+     - islands on a grid at both levels
+
+Spare cells
+~~~~~~~~~~~
+
+Each island holds one fixed mix of LVT cells at drive x1 or above, with a TIELO and a TIEHI cell that drive every spare input. Outputs are left open. Gates and ties are fixed and dont_touch. The flip-flop is left free until the tree has clocked it, and is then dont_touch too. Its ``D`` is tied, ``SE`` is on ``scan_en``, and it is stitched into a chain, because the islands are placed after global placement and before the chains are stitched. A metal change then rewires ``D`` alone, and the chains' lengths, order and inversion are those of C0. Every spare instance is named ``spare_N_KIND``, and the ties drive ``spare_N_low`` and ``spare_N_high``.
+
+.. list-table:: Island mix (1.41 um\ :sup:`2`)
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - inputs tied to
+   * - 2 NAND2x1
+     - ``nand2_0``, ``nand2_1``
+     - high
+   * - 2 NOR2x1
+     - ``nor2_0``, ``nor2_1``
+     - low
+   * - 2 INVx1
+     - ``inv_0``, ``inv_1``
+     - low
+   * - AOI22x1
+     - ``aoi22``
+     - high
+   * - OAI22x1
+     - ``oai22``
+     - low
+   * - XOR2x2
+     - ``xor2``
+     - high
+   * - BUFx2
+     - ``buf``
+     - low
+   * - SDFHx1
+     - ``flop``
+     - ``D`` low
+   * - TIELOx1, TIEHIx1
+     - ``tielo``, ``tiehi``
+     - 
+
+Every standard cell must have at least two islands within 25 um, centre to centre. In the slice the islands stand on a grid of 11 by 5, 18.2 um by 18.1 um apart, with the outer ones 4 um in from the core's edges, so that a cell in a corner has its second island within 22 um. A first grid of 8 by 4, with each island at the centre of its grid cell, left 253 cells near the corners up to 31.7 um from their second island. In the top one column of islands runs along the column's rows, 16 um apart, which keeps two within 25 um of the column's far edge, with a second column beside the ingress, dispatch and collector between 255 and 425 um. The port strip holds its own islands against its taps, 19.7 um apart with the outer ones 4 um from the strip's ends, each in three rows of at most 2 um so that the PE port buffers keep the rest of those rows. The strip's spare flip-flops come last in their chain, in one run from south to north, so that the chain crosses the slices twice and not at every row.
+
+.. list-table:: Spare cells of C0 (run 020)
+   :header-rows: 1
+
+   * - level
+     - islands
+     - cells
+     - area
+     - share of the core
+     - farthest second island
+   * - ``rb_slice``
+     - 55
+     - 715 (110 NAND2, 110 NOR2, 110 INV, 55 each of AOI22, OAI22, XOR2, BUFx2, SDFHx1, TIELO, TIEHI)
+     - 77.8 um\ :sup:`2`
+     - 0.51 points of the slice's 53.8%
+     - 20.6 um
+   * - ``monza_rb``
+     - 87 (52 in the column, 35 in the strip)
+     - 1,131 (174 NAND2, 174 NOR2, 174 INV, 87 each of the rest)
+     - 123.0 um\ :sup:`2`
+     - 0.08% of the top's core, 2.6% of its cell area
+     - 24.0 um
+
+C0's slice synthesizes at high effort to make room. Placed and repaired through the tree without spares, it stood at 52.7%, and with the first 32 islands at 53.1% (run 020's trial). The routed slice with 55 islands holds 53.8%, against the limit of 54%.
+
+Metal change C1
+---------------
+
+C1 changes the function in two places, as *Monza-RB interface* states: each slice holds 32 descriptor credits after reset, and an accepted configuration beat clears ``status_flags`` at its edge while a flag set at the same edge stays set. ``rtl/`` and ``tb/`` stay as released, so that A0, B0, the grade and C0 rebuild from unchanged sources. C1's RTL and testbench changes are the patches ``eco/c1/rtl.patch`` and ``eco/c1/tb.patch``, which ``make c1-sources`` applies to a copy under ``build/c1``, and C1's design files name that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - C0
+     - C1
+   * - ``u_seq.credits`` (each slice)
+     - 5 bits, 16 after reset
+     - 6 bits, 32 after reset; bit 5 is a spare flip-flop near ``u_seq``, and the zero test of ``chunk_accept`` takes it
+   * - ``u_ingress.flags_q`` (top)
+     - ``flags_q | flag_set``
+     - ``(config_taken ? 0 : flags_q) | flag_set``, with ``config_taken = accept & (state_q == IDLE) & s_axis_ptr_tuser``
+
+The change is made on C0's routed databases as a scripted metal-only ECO. Every C0 cell, spare or not, keeps its master and place, fill included, and no cell is added or removed. Only the changed nets are routed, and every other net keeps its wires. Hold on a changed path is fixed with spare buffers only. Since the slice's pins do not move, the top's C1 is its own ECO on the C1 slice's views, once C1's slice has been timed flat with C0's top.
