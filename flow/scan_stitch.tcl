@@ -84,29 +84,36 @@ proc distance {inst point} {
 }
 
 # Scan flops in serpentine order. Flops east of SCAN_EAST_FROM (um), such as the spare
-# flip-flops of the port strip, come last in one run from south to north, so that the
-# chain crosses the slices twice and not at every row strip.
+# flip-flops of the port strip, join in one run from south to north in the middle of the
+# first chain, so that the chain crosses the slices twice and not at every row strip, and
+# neither end of a chain stands in the strip, far from the scan ports and early on the tree.
 set east_from {}
 if {[info exists ::env(SCAN_EAST_FROM)]} {
     set east_from [expr {int($::env(SCAN_EAST_FROM) * $dbu)}]
 }
 set flops {}
+set east {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$east_from ne {} && $x > $east_from} {
+        lappend east [list $inst $y]
+        continue
+    }
     set row [expr {($y - [$core yMin]) / $strip}]
     set along [expr {$row % 2 ? -$x : $x}]
-    if {$east_from ne {} && $x > $east_from} {
-        set row [expr {[$core yMax] / $strip + 1}]
-        set along $y
-    }
     lappend flops [list $inst $row $along]
 }
 set flops [lsort -integer -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
 set flops [lmap entry $flops {lindex $entry 0}]
+if {[llength $east]} {
+    set east [lmap entry [lsort -integer -index 1 $east] {lindex $entry 0}]
+    set middle [expr {([llength $flops] + [llength $east]) / (2 * $chains)}]
+    set flops [linsert $flops $middle {*}$east]
+}
 
 set total [llength $flops]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
