@@ -129,9 +129,10 @@ handoff_judged = python3 -c 'import hashlib, json, os, sys; \
 	sys.exit("handoff: %s says %s" % (sys.argv[1], verdict) if verdict not in "$(HANDOFF_VERDICTS)".split() \
 		else "handoff: %s judged other %s" % (sys.argv[1], ", ".join(stale)) if stale else None)'
 
-# STEPPING LAYOUTS RUN_SUFFIX, for the 1 GHz grade too. The block's own views are read by no sign-off run, so they
-# are held only to be newer than the block's database. The eco freezes the scan chains,
-# so both steppings take the chain lists of the a0 stitch.
+# STEPPING LAYOUTS RUN_SUFFIX CHAINS, for the 1 GHz grade and C0 too. The block's own views are read by no
+# sign-off run, so they are held only to be newer than the block's database. An eco freezes
+# the scan chains, so b0 takes the chain lists of the a0 stitch and c1 those of c0, from the
+# folder CHAINS. A stepping laid out afresh has chains of its own.
 define handoff_stepping
 	$(handoff_judged) $(BUILD_DIR)/signoff/rb_slice$(3)/report.json $(addprefix $(2)/rb_slice/,final.def final.gds)
 	$(handoff_judged) $(BUILD_DIR)/signoff/monza_rb$(3)/report.json $(addprefix $(2)/monza_rb/,final.def final.gds) \
@@ -148,7 +149,7 @@ define handoff_stepping
 		cp $(2)/$$level/$$level.lef $(HANDOFF_DIR)/$(1).part/lef/; \
 		cp $(2)/$$level/$${level}_ss.lib $(2)/$$level/$${level}_tt.lib $(2)/$$level/$${level}_ff.lib $(HANDOFF_DIR)/$(1).part/lib/; \
 		cp $$run/layout/final.v $(HANDOFF_DIR)/$(1).part/netlist/$$level.v; \
-		cp $(BUILD_DIR)/$$level/scan_chains.txt $(HANDOFF_DIR)/$(1).part/scan/$${level}_chains.txt; \
+		cp $(or $(4),$(2))/$$level/scan_chains.txt $(HANDOFF_DIR)/$(1).part/scan/$${level}_chains.txt; \
 		cmp $$run/parasitics/SS.spef $$run/parasitics/TT.spef; \
 		cmp $$run/parasitics/SS.spef $$run/parasitics/FF.spef; \
 		cp $$run/parasitics/SS.spef $(HANDOFF_DIR)/$(1).part/spef/$${level}_nominal_rc.spef; \
@@ -193,11 +194,16 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_stepping,a0,$(BUILD_DIR),)
 	$(call handoff_manifest,a0)
-	$(call handoff_stepping,b0,$(B0_DIR),-b0)
+	$(call handoff_stepping,b0,$(B0_DIR),-b0,$(BUILD_DIR))
 	$(handoff_eco)
 	$(call handoff_manifest,b0)
 	$(call handoff_stepping,g1000,$(G1000_DIR),-g1000)
 	$(call handoff_manifest,g1000)
+	$(call handoff_stepping,c0,$(C0_DIR),-c0)
+	$(call handoff_manifest,c0)
+	$(call handoff_stepping,c1,$(C1_DIR),-c1,$(C0_DIR))
+	$(handoff_c1)
+	$(call handoff_manifest,c1)
 
 # whole sign-off of each level, one at a time, since one run can take 36 GB
 signoff-slice: final-slice abstract-slice
@@ -216,7 +222,7 @@ signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top fi
 	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
 	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
 	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0 \
-	signoff-g1000
+	signoff-g1000 signoff-c0 signoff-c1
 
 # the release bars on every level and stepping, once make signoff has passed; an open item fails
 .PHONY: release
@@ -227,3 +233,7 @@ release: signoff
 	$(SIGNOFF) run signoff/monza_rb.toml -D variant=b0 --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-b0.release
 	$(SIGNOFF) run signoff/rb_slice_g1000.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-g1000.release
 	$(SIGNOFF) run signoff/monza_rb_g1000.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-g1000.release
+	$(SIGNOFF) run signoff/rb_slice_c0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-c0.release
+	$(SIGNOFF) run signoff/monza_rb_c0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c0.release
+	$(SIGNOFF) run signoff/rb_slice_c1.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-c1.release
+	$(SIGNOFF) run signoff/monza_rb_c1.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c1.release

@@ -240,6 +240,18 @@ The grade is a third set of views of the same block, laid out afresh at 1.000 ns
 
 The grade removes two weaknesses of release 1.0: the block views' offset of about 1.1 ps at every port, which came from the wire on the ``clk`` pin, and B0's thin hold at the top (+0.7 ps), since the grade's top holds by +7.0 ps with the same 10 ps. Its thinnest margin is setup at the top, +10.5 ps in sign-off and +8.7 ps flat at SS from ``s_axis_ptr_tlast`` into ``u_ingress.state_q[0]``, so the chip's budgets at the west ports must be met as stated. The views are written in the layout mode, as A0's, and the chip must treat ``rst_n`` as asynchronous in ``func``. ``make handoff`` puts the grade's views in ``build/handoff/g1000``, in the same folders as A0's.
 
+Stepping C0 and the metal change C1
+-----------------------------------
+
+C0 is a new base-layer stepping of the same RTL at 1.176 ns, laid out afresh with B0's 10 ps hold uncertainty and 110 ps transition limit and with spare cells at both levels. Its LEF has A0's outline, pins, pin layers and pin order, and its macros stand where A0's do (``make c0-dropin``), so the chip places it as A0, on A0's bump map. Its views agree with the routed block within 1.0 ps on every port (``make c0-check-views``). C1 is C0 with a functional change made in metal alone, so it keeps C0's base layers, outline, pins and views' shape.
+
+C1 changes two things that the chip sees:
+
+- **PE cluster.** Each slice holds 32 descriptor credits after reset, and after every reset, instead of 16. A PE cluster on a C1 block must hold a descriptor queue of 32 entries and return a credit for each descriptor that it takes, as before. A cluster with 16 entries must not be paired with C1.
+- **Software.** ``status_flags`` holds the flags of the range in flight. The accepted configuration beat of each range clears them, and a configuration's own flags (bits 0 and 5) are set one cycle after it and kept. Software reads the flags of a range after its closing beat and before it sends the next configuration beat, without resetting the block. On A0, B0, the grade and C0 the flags stay set until reset.
+
+Every other figure of *Monza-RB interface* holds for both steppings, latency and throughput included. The spare cells that later ECOs can use are listed island by island in the spare map (``doc/spare_map.rst``, written by ``scripts/spare_map.py`` from the routed C0 and C1 layouts), with the cells that C1 has taken. Every standard cell of C0 has two islands within 25 um (``make c0-check-spares-slice c0-check-spares-top``).
+
 Deliverables
 ------------
 

@@ -45,6 +45,12 @@ signoff-c0-top: c0-final-top c0-abstract-top signoff-c0-slice c0-bumps
 
 # the stepping from a clean checkout, its sign-off and its own checks
 .PHONY: signoff-c0
-signoff-c0: signoff-c0-slice signoff-c0-top c0-figures-slice c0-figures-top c0-flat-timing \
+signoff-c0: signoff-c0-slice signoff-c0-top c0-limits c0-check-spares-slice c0-check-spares-top c0-figures-slice c0-figures-top c0-flat-timing \
 	c0-scan-sim-slice c0-scan-sim-top c0-reset-x-slice c0-reset-x-top c0-check-floorplan-top \
-	c0-equiv-slice c0-equiv-top c0-check-views c0-dropin
+	c0-equiv-slice c0-equiv-top c0-check-views c0-dropin c0-bumps
+
+# every mode and corner of each C0 run read B0's 10 ps hold uncertainty and 110 ps limit
+.PHONY: c0-limits
+c0-limits:
+	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-c0)
+	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-c0)

@@ -32,6 +32,7 @@ UNITS = [
 ]
 OTHER = "#c8c8c8"
 MACRO = "#404040"
+SPARE = "#000000"
 
 
 def lef_sizes(paths):
@@ -121,6 +122,8 @@ def main():
             colour = MACRO if master.startswith("fakeregfile") else "#7f7f7f"
         elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        elif name.startswith("spare_"):
+            colour = SPARE
         else:
             colour = next((c for prefix, c in UNITS if re.match(re.escape(prefix) + r"\d*[.\[/]", name)), OTHER)
         colours[colour] = True
