@@ -26,3 +26,6 @@ PNR_ROUTE_SETTINGS = CTS_ARGS="-max_skew 25"
 # at any hold margin the layout tool also pads ends that already meet it (1,682 of the
 # top's 3,509 hold buffers after its slack was met), unless told to keep to the misses
 export HOLD_REPAIR_ARGS = -hold_missed_only
+
+# the points whose next state differs between two netlists, register by register: WORK LEVEL [SLICE_LIB]
+CONE_DIFF_RUN = $(PROJECT_DIR)/tools/cone_diff.sh
