@@ -770,7 +770,7 @@ C0's slice synthesizes at high effort to make room. Placed and repaired through 
 Metal change C1
 ---------------
 
-C1 changes the function in two places, as *Monza-RB interface* states: each slice holds 32 descriptor credits after reset, and an accepted configuration beat clears ``status_flags`` at its edge while a flag set at the same edge stays set. ``rtl/`` and ``tb/`` stay as released, so that A0, B0, the grade and C0 rebuild from unchanged sources. C1's RTL and testbench changes are the patches ``eco/c1/rtl.patch`` and ``eco/c1/tb.patch``, which ``make c1-sources`` applies to a copy under ``build/c1``, and C1's design files name that copy.
+C1 changes the function in two places, as *Monza-RB interface* states: each slice holds 32 descriptor credits after reset, and an accepted configuration beat clears ``status_flags`` at its edge while a flag set at the same edge stays set. The second change reaches into the slices, because each slice kept its own stray flag until reset and would set the top's flag 4 again at every edge after a clear. In C1 the slice reports a stray partial for one cycle, and the top alone keeps the flag. ``rtl/`` and ``tb/`` stay as released, so that A0, B0, the grade and C0 rebuild from unchanged sources. C1's RTL and testbench changes are the patches ``eco/c1/rtl.patch`` and ``eco/c1/tb.patch``, which ``make c1-sources`` applies to a copy under ``build/c1``, and C1's design files name that copy.
 
 .. list-table::
    :header-rows: 1
@@ -781,6 +781,9 @@ C1 changes the function in two places, as *Monza-RB interface* states: each slic
    * - ``u_seq.credits`` (each slice)
      - 5 bits, 16 after reset
      - 6 bits, 32 after reset; bit 5 is a spare flip-flop near ``u_seq``, and the zero test of ``chunk_accept`` takes it
+   * - ``status_stray`` (each slice)
+     - set by a stray partial and kept until reset
+     - high for the cycle after a stray partial, so that the top's flag 4 can be cleared
    * - ``u_ingress.flags_q`` (top)
      - ``flags_q | flag_set``
      - ``(config_taken ? 0 : flags_q) | flag_set``, with ``config_taken = accept & (state_q == IDLE) & s_axis_ptr_tuser``

@@ -25,3 +25,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,rb_slice,trial,0.0614,0.000,0.0194,0,0,6652.2,1.000 ns with A0's settings and the grade's limits: setup met after the tree and 56.1% utilization
 019,rb_slice,final,0.0593,0.000,0.0075,0,0,6286.1,1 GHz grade: slew to 160 ps before the tree, hold cells from the tree on, synthesis at high effort; 53.7%
 019,monza_rb,final,0.0105,0.000,0.0070,0,0,4481.6,1 GHz grade on the run 019 slice views: root buffer at the clk pin; four hold buffers on the worst setup path at s_axis_ptr_tlast
+020,rb_slice,trial,0.0972,0.000,0.0186,0,0,6145.4,C0 without spares after the tree: 52.7% with synthesis at high effort
+020,rb_slice,final,0.0979,0.000,0.0075,0,0,6308.1,C0: 55 spare islands; B0 margins; last slew repair 10% under the limit; 53.8%
+020,monza_rb,final,0.1211,0.000,0.0068,0,0,4428.1,C0 on the run 020 slice views: 87 spare islands; hold fixes off the input nets; PE buffers fixed

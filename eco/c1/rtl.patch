@@ -74,3 +74,22 @@
    localparam int unsigned RES_CREDITS = 4;
    localparam int unsigned FIFO_DEPTH = 64;
    localparam int unsigned STRIPE_BEATS = 8;
+--- a/rtl/rb_slice.sv
++++ b/rtl/rb_slice.sv
+@@ -306,6 +306,7 @@
+                  && &bank_swept
+                  && queue_idle;
+ 
++  // a stray partial is reported for one cycle, and the top keeps its flag for the range
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       status_idle <= 1'b0;
+@@ -313,7 +314,7 @@
+     end
+     else begin
+       status_idle <= idle_now;
+-      status_stray <= status_stray || intake_stray || |bank_stray;
++      status_stray <= intake_stray || |bank_stray;
+     end
+   end
+ 

@@ -8,23 +8,27 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 ## Status
 
-**Release 1.1** is declared at the commit that carries this README. It adds the 1 GHz grade (run 019) to release 1.0's A0 and B0, which stay as released. Both levels of the grade are signed off at 1.000 ns, with SIGNOFF PASS in whole runs with `--record` (`rb_slice-g1000` and `monza_rb-g1000`). The grade's figures come from the layouts of commit `3098add`, which the later commits do not change, and its record is [runs/019-g1000.rst](runs/019-g1000.rst).
+**Release 1.1** (A0, B0 and the 1 GHz grade) stands as released. Release 1.2 is **not** declared: stepping C0 is signed off, and its metal change C1 is open.
 
-| level | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) |
-|---|---|---|---|
-| `rb_slice` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record` (`rb_slice-g1000`) |
-| `monza_rb` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record`, and PASS again with `--release` | **signed off**: SIGNOFF PASS with `--record` (`monza_rb-g1000`) |
+**Stepping C0** (run 020, [runs/020-c0.rst](runs/020-c0.rst)) is the RTL of release 1.0 laid out afresh at 1.176 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make c0-dropin`), with spare islands at both levels (55 in the slice, 87 in the top). `rb_slice-c0` and `monza_rb-c0` passed whole sign-off runs with `--record` on the layouts of commit `5d5a9b3`, which the later commits do not change. Their runs with `--release` were not made. Every own check of C0 passes: flat timing, views within 1.0 ps on every port, scan shift through all 36 chains, four-state reset, figures, the top's floorplan check with every PE port buffer on its pin's row, the bump map, equivalence of both routed levels to the RTL, `c0-limits` and the spare check (`make c0-check-spares-slice c0-check-spares-top`). The grade's weaknesses are gone in C0: no input port's own net carries a hold buffer, the PE port buffers are fixed where they are placed, and the slice's worst transition is 98.6 ps. The grade's `scan_in[15]` view error was traced to 35 um of wire on the port's net ahead of its buffer, which C0 keeps (0.73 ps in C0).
 
-A0 is the routed layout of run 017 and B0 is its ECO (run 018), both built from the flow files of commit `accb986` ([runs/017-release.rst](runs/017-release.rst)). A clean clone of commit `9936669` rebuilt both steppings of both levels with the same DEFs, netlists and views, byte for byte, and the same GDS but for its dates, and the B0 netlists were proved equivalent to A0 and to the RTL again. Their whole sign-off runs were not repeated at this commit, and `make -k signoff`, which now also builds and signs off the grade, was not run from a clean clone of it. From a clean clone of release 1.0 it passed every step in two to three hours on 8 threads (2 h and 2 h 50 min on two machines of the same kind).
+**Metal change C1** is open (see [signoff/pending](signoff/pending)). Its function is stated in the interface document and the specification and taken by the reference model. Its RTL and testbench changes are patches in `eco/c1/`, and its metal-only ECO flow (`make c1-eco-slice`, `c1-eco-top`: cone comparison, written rules on spare cells, only the changed nets routed and spliced into C0's wires) was built for the slice on a first RTL patch. That patch left each slice's stray flag sticky, so the top's flag 4 could not clear, and the patched testbench caught it. The RTL patch now makes the slice's stray report a one-cycle pulse, which the slice's ECO rules do not yet cover. No C1 sign-off run was made.
 
-The grade is the same RTL laid out afresh at 1.000 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make g1000-dropin`), so the chip can take its LEF as A0's. `GRADE = g1000` selects its settings, with A0's as the default, and it builds under `build/g1000` ([doc/spec.rst](doc/spec.rst), section 1 GHz grade). Both levels met 1.000 ns on their first routed layouts once the slice's area fitted its outline, so none of the plan's Vt, placement and clock attempts was needed. The grade's top drives its tree from a buffer at the `clk` pin, and its views agree with the routed block within 1.0 ps on every port but `scan_in[15]` (1.02 ps).
+**Rebuilds.** `make rebuild-check-a0`, `rebuild-check-b0` and `rebuild-check-g1000` rebuilt each stepping in a clone of commit `9181326`, which holds the C0 flow, and matched its committed manifest (`runs/manifests/`) file by file. They were not repeated at the later commits, which change the C0 flow only where `STEPPING = c0` selects it, and C0's manifest was written from its signed-off build but not yet checked by a rebuild. `make signoff` now runs C0 and C1 after A0, B0 and the grade. On 8 threads each level's layout takes 2 to 5 minutes, a slice's whole sign-off run 11 minutes and a top's 40 minutes, so A0, B0, the grade and C0 need about 4 hours one run at a time.
 
-What stays open is in [signoff/pending](signoff/pending): two surviving mutants that no legal stimulus tells apart from the design, the B0 limits, which sign-off cannot take from a variant's own file (the constraints carry them, and `make b0-limits` checks the B0 runs), and two misses of the grade's own checks, `scan_in[15]`'s view at 1.02 ps and 210 of the top's PE port buffers, which stand up to 3.7 um off their pins' rows after routing.
+| level | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) | C0 (run 020) | C1 |
+|---|---|---|---|---|---|
+| `rb_slice` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` | **signed off**, `--record` (`rb_slice-c0`) | open |
+| `monza_rb` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` | **signed off**, `--record` (`monza_rb-c0`) | open |
 
 The RTL was frozen again at commit `65f5575`, which gave the top 36 scan chains. The slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²), with the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
 
 | target | limit | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) | source |
 |---|---|---|---|---|---|
+| setup at SS, C0 | met, 1.176 ns | | | | slice +97.9 ps, top +121.1 ps, +95.9 ps flat (run 020 sign-off, `make c0-flat-timing`) |
+| hold at FF, C0 | met with 10 ps | | | | slice +7.5 ps, top +6.8 ps, +7.4 ps flat (run 020) |
+| max transition, C0 | 110 ps | | | | slice 98.6 ps, top 98.6 ps (run 020 sign-off electrical) |
+| utilization and spares, C0 | 54%; two islands within 25 um of every cell | | | | slice 53.8% with 55 islands (715 cells, 77.8 um²), top 87 islands (1,131 cells); second island at most 20.6 and 24.0 um (run 020, `make c0-check-spares-slice c0-check-spares-top`) |
 | setup at SS | met; 1.176 ns, the grade 1.000 ns | slice +68.4 ps, top +83.0 ps; +68.2 ps flat | slice +68.6 ps, top +83.0 ps; +68.4 ps flat | slice +59.3 ps, top +10.5 ps; +8.7 ps flat | sign-off slack; `make flat-timing`, `flat-timing-b0`; `make g1000-flat-timing` |
 | hold at SS and FF, func and shift | met; 5 ps, B0 and the grade 10 ps | slice +7.7 ps, top +5.7 ps; +5.8 ps flat | slice +2.7 ps, top +0.7 ps; +0.7 ps flat | slice +7.5 ps, top +7.0 ps; +7.0 ps flat, with 10 ps | sign-off slack; `make flat-timing`, `flat-timing-b0` |
 | PE input hold at FF | met | +6.2 ps sign-off, +6.3 ps flat and on the views | +1.3 ps flat and on the views | +10.8 ps flat and on the views | sign-off slack; `make flat-timing`, `flat-timing-b0`, `b0-count` |
@@ -75,7 +79,9 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make figures-slice`, `make figures-top`, `make figures-b0-slice`, `make figures-b0-top` | SLVT share, utilization, channels, hold-buffer share and clock transition of the routed layouts |
 | `make check-floorplan-top` | the top's scan ports, PE port buffers, port strip and strip taps on its placed and routed layouts |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and both steppings, with the ECO script and its proofs and sign-off reports, in `build/handoff/` |
-| `make manifest-a0`, `manifest-b0`, `manifest-g1000` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
+| `make c0-final-slice`, `c0-abstract-slice`, `c0-final-top`, `c0-abstract-top`, `signoff-c0` | stepping C0 under `build/c0` with its spare islands, its whole sign-off runs and its own checks, among them `c0-check-spares-slice`, `c0-check-spares-top`, `c0-dropin` and `c0-check-views` |
+| `make c1-sources`, `c1-eco-slice`, `c1-eco-top` | C1's patched RTL and testbench under `build/c1`, and its metal-only ECO on C0's routed levels |
+| `make manifest-a0`, `manifest-b0`, `manifest-g1000`, `manifest-c0` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
 | `make rebuild-check-a0`, `rebuild-check-b0`, `rebuild-check-g1000` | a clone of the committed HEAD under `build/rebuild/`, whose own build folder makes the stepping's layouts and views, checked file by file against its manifest |
 
 ## Layout of the repository
