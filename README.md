@@ -12,7 +12,7 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 **Stepping C0** (run 020, [runs/020-c0.rst](runs/020-c0.rst)) is the RTL of release 1.0 laid out afresh at 1.176 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make c0-dropin`), with spare islands at both levels (55 in the slice, 87 in the top). `rb_slice-c0` and `monza_rb-c0` passed whole sign-off runs with `--record` on the layouts of commit `5d5a9b3`, which the later commits do not change. Their runs with `--release` were not made. Every own check of C0 passes: flat timing, views within 1.0 ps on every port, scan shift through all 36 chains, four-state reset, figures, the top's floorplan check with every PE port buffer on its pin's row, the bump map, equivalence of both routed levels to the RTL, `c0-limits` and the spare check (`make c0-check-spares-slice c0-check-spares-top`). The grade's weaknesses are gone in C0: no input port's own net carries a hold buffer, the PE port buffers are fixed where they are placed, and the slice's worst transition is 98.6 ps. The grade's `scan_in[15]` view error was traced to 35 um of wire on the port's net ahead of its buffer, which C0 keeps (0.73 ps in C0).
 
-**Metal change C1** is open (see [signoff/pending](signoff/pending)). Its function is stated in the interface document and the specification and taken by the reference model. Its RTL and testbench changes are patches in `eco/c1/`, and its metal-only ECO flow (`make c1-eco-slice`, `c1-eco-top`: cone comparison, written rules on spare cells, only the changed nets routed and spliced into C0's wires) was built for the slice on a first RTL patch. That patch left each slice's stray flag sticky, so the top's flag 4 could not clear, and the patched testbench caught it. The RTL patch now makes the slice's stray report a one-cycle pulse, which the slice's ECO rules do not yet cover. No C1 sign-off run was made.
+**Metal change C1** is open: it is built but not signed off (see [signoff/pending](signoff/pending)). Its function is stated in the interface document and the specification and taken by the reference model. Its RTL and testbench changes are patches in `eco/c1/`; the RTL patch also makes each slice's stray report a one-cycle pulse, because a sticky one set the top's flag 4 again after every clear, which the patched testbench caught. The metal-only ECO (`make c1-eco-slice`, `c1-eco-top`) compares the changed registers' cones with C0's netlist, maps the written rules of `eco/c1/*.eco` onto the nearest spares (9 in the slice, islands 39, 50 and a tie of 28; 11 in the top, islands 21, 22, 24, 26 and 28), routes only the changed nets and splices them into C0's wires. Partial sign-off runs (`frozen`, `equiv`, `rtl`, `slack`, `electrical`, `routing`, `structure`) passed on both levels with no cell added, removed, moved or resized, 22 nets rerouted in the slice and 32 in the top, setup +97.9 and +93.9 ps at SS and hold +7.5 and +6.8 ps at FF. The base layers are unchanged; the slice's GDS differs from C0's on M2 to M6 and V1 to V5, and the top's on M2 to M7 and V1 to V6 (`make c1-gds-layers`). No whole C1 sign-off run, C1 own check or C1 rebuild was made.
 
 **Rebuilds.** `make rebuild-check-a0`, `rebuild-check-b0` and `rebuild-check-g1000` rebuilt each stepping in a clone of commit `9181326`, which holds the C0 flow, and matched its committed manifest (`runs/manifests/`) file by file. They were not repeated at the later commits, which change the C0 flow only where `STEPPING = c0` selects it, and C0's manifest was written from its signed-off build but not yet checked by a rebuild. `make signoff` now runs C0 and C1 after A0, B0 and the grade. On 8 threads each level's layout takes 2 to 5 minutes, a slice's whole sign-off run 11 minutes and a top's 40 minutes, so A0, B0, the grade and C0 need about 4 hours one run at a time.
 
