@@ -63,8 +63,9 @@ if [ -n "$reference" ]; then
     exit $status
 fi
 
-# the reference, without the scan outputs that only the layout drives
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
+# the reference, without the scan outputs that only the layout drives; EQUIV_DESIGN names
+# another design description, such as a metal change's patched RTL
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${EQUIV_DESIGN:-designs/$level.json}")
 boxes=(--blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64)
 if [ "$level" = monza_rb ]; then
     boxes+=(--blackbox rb_slice)
