@@ -277,6 +277,12 @@ foreach move $pin_moves {
     if {$net_name in {low high}} {
         set island [nearest_island $inst]
         puts "eco_c1: $cell/$pin on the $net_name tie of island $island"
+        # the tie now drives a c0 pin, so its output is the change's too
+        set tie [expr {$net_name eq "high" ? [list tiehi H] : [list tielo L]}]
+        set entry [list spare_${island}_[lindex $tie 0] [lindex $tie 1] spare_${island}_$net_name]
+        if {$entry ni $used} {
+            lappend used $entry
+        }
     }
     move_pin $iterm [resolve $net_name $island]
 }

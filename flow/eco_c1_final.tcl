@@ -21,6 +21,47 @@ if {$level eq "monza_rb"} {
 read_def $work/spliced.def
 set block [ord::get_db_block]
 
+# A database read from a def holds the supply pins first, where c0's, which gained them
+# after its signal pins, holds them last. The abstract lists the pins in the database's
+# order, so the supply pins are made again at the end, with their shapes, as in c0.
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "eco_c1_final: no supply pin $name"
+    }
+    set net [$bterm getNet]
+    set io [$bterm getIoType]
+    set sig [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io
+    $bterm setSigType $sig
+    if {$special} {
+        $bterm setSpecial
+    }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+set names [lmap bterm [$block getBTerms] {$bterm getName}]
+if {[lrange $names end-1 end] ne {VDD VSS}} {
+    error "eco_c1_final: the supply pins are not last: [lrange $names end-1 end]"
+}
+
 # A def keeps no dont_touch, so the spares left free and their ties get it back as c0 set it.
 set free_spares 0
 foreach inst [$block getInsts] {
