@@ -73,13 +73,24 @@ fi
 gatesyn ref --top "$level" $(printf -- '--lib %s ' "${lib_files[@]}") "${boxes[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 
-# the same port taken off a copy of the layout's netlist
-python3 - "$work/in/layout.v" "$work/in/net.v" <<'PY'
+# the same port taken off a copy of the layout's netlist. EQUIV_PAIRS names a file of
+# 'INSTANCE REGISTER' lines, such as a metal change's spare flip-flops, each of which the
+# copy renames to the register of the RTL that it holds.
+python3 - "$work/in/layout.v" "$work/in/net.v" "${EQUIV_PAIRS:-}" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, rest = text.partition(");")
 head = re.sub(r"\n\s*scan_out,", "", head, count=1)
 rest = re.sub(r"output (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", rest, count=1)
+if sys.argv[3]:
+    for number, line in enumerate(open(sys.argv[3]), 1):
+        words = line.split()
+        if len(words) != 2:
+            sys.exit(f"equiv: {sys.argv[3]} line {number}: not 'INSTANCE REGISTER'")
+        instance, register = words
+        rest, count = re.subn(r"(?<=\s)" + re.escape(instance) + r"(?=\s*\()", lambda _: "\\" + register + " ", rest)
+        if count != 1:
+            sys.exit(f"equiv: {count} instances named {instance}, not one")
 open(sys.argv[2], "w").write(head + sep + rest)
 PY
 
