@@ -173,9 +173,13 @@ signoff-c1-slice: c1-eco-slice c1-abstract-slice
 signoff-c1-top: c1-eco-top c1-abstract-top signoff-c1-slice
 	$(SIGNOFF) run signoff/monza_rb_c1.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c1
 
-signoff-c1: signoff-c1-slice signoff-c1-top
+signoff-c1: signoff-c1-slice signoff-c1-top c1-limits c1-checks
 
-# the eco scripts, rules, patches, spare lists, timing and changed-layer lists of each c1 level
+# the eco scripts, rules, patches, spare lists and timing of each c1 level, its changed-mask
+# list, and its proofs: the rest outside the changed points equal to c0, the patched netlist
+# equal to c1's synthesis, and the routed level equal to the patched RTL
+c1_proofs = cone/rules/cut_run:c0_rest cone/synthesis/run:synthesis equiv:rtl
+
 define handoff_c1
 	mkdir -p $(HANDOFF_DIR)/c1.part/eco
 	cp $(PROJECT_DIR)/eco/c1/*.patch $(PROJECT_DIR)/eco/c1/*.eco $(PROJECT_DIR)/flow/eco_c1*.tcl $(HANDOFF_DIR)/c1.part/eco/
@@ -183,5 +187,144 @@ define handoff_c1
 		cp $(C1_DIR)/$$level/eco_spares.txt $(HANDOFF_DIR)/c1.part/eco/$${level}_spares.txt; \
 		cp $(C1_DIR)/$$level/eco_timing.txt $(HANDOFF_DIR)/c1.part/eco/$${level}_timing.txt; \
 		cp $(C1_DIR)/$$level/changed_registers.txt $(HANDOFF_DIR)/c1.part/eco/$${level}_changed_registers.txt; \
+		test $(C1_DIR)/checks/gds_layers_$$level.txt -nt $(C1_DIR)/$$level/final.gds \
+			|| { echo "handoff: $(C1_DIR)/checks/gds_layers_$$level.txt is missing or older than the c1 GDS"; exit 1; }; \
+		cp $(C1_DIR)/checks/gds_layers_$$level.txt $(HANDOFF_DIR)/c1.part/eco/$${level}_masks.txt; \
+		for proof in $(c1_proofs); do \
+			result=$(C1_DIR)/$$level/$${proof%:*}; \
+			test $$result/report.json -nt $(C1_DIR)/$$level/eco/patched.v \
+				|| { echo "handoff: $$result/report.json is missing or older than the c1 patch"; exit 1; }; \
+			python3 -c 'import json, sys; proof = json.load(open(sys.argv[1])); sys.exit(proof["verdict"] != "EQUIVALENT" or proof["exit_code"] != 0)' \
+				$$result/report.json || { echo "handoff: $$result/report.json does not prove $$level equivalent"; exit 1; }; \
+			cp $$result/report.json $(HANDOFF_DIR)/c1.part/eco/$${level}_$${proof#*:}.json; \
+			cp $$result/run.log $(HANDOFF_DIR)/c1.part/eco/$${level}_$${proof#*:}.log; \
+		done; \
 	done
 endef
+
+# The project's own checks on the c1 layouts, each as on c0, with the c1 netlists,
+# databases and views and the c1 constraints, and its results under C1_DIR. The eco freezes
+# the scan chains, so the shift runs, the spare check and the floorplan check take c0's
+# chain lists. The sub-make takes each c1 database as it is (make -o), since its stages
+# are not the stock flow's.
+c1_check = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(C1_DIR) \
+	STEPPING=c1 -o $(C1_DIR)/rb_slice/6_final.odb -o $(C1_DIR)/monza_rb/6_final.odb
+.PHONY: c1-scan-sim-slice c1-scan-sim-top c1-reset-x-slice c1-reset-x-top c1-figures-slice c1-figures-top
+.PHONY: c1-check-spares-slice c1-check-spares-top c1-check-floorplan-top c1-dropin c1-check-views
+.PHONY: c1-equiv-slice c1-equiv-top c1-flat-timing-slice c1-flat-timing c1-limits c1-checks
+
+c1-scan-sim-slice: $(C1_DIR)/rb_slice/6_final.odb
+	$(c1_check) scan-sim-slice SCAN_SIM_NETLIST=$(C1_DIR)/rb_slice/6_final.v \
+		SCAN_SIM_ORDER=$(C0_DIR)/rb_slice/scan_chains.txt SCAN_SIM_DIR=$(C1_DIR)/scan_sim
+
+c1-scan-sim-top: $(C1_DIR)/rb_slice/6_final.odb $(C1_DIR)/monza_rb/6_final.odb
+	$(c1_check) scan-sim-top SCAN_SIM_TOP_NETLIST=$(C1_DIR)/monza_rb/6_final.v SCAN_SIM_SLICE_NETLIST=$(C1_DIR)/rb_slice/6_final.v \
+		SCAN_SIM_TOP_ORDER=$(C0_DIR)/monza_rb/scan_chains.txt SCAN_SIM_SLICE_ORDER=$(C0_DIR)/rb_slice/scan_chains.txt \
+		SCAN_SIM_TOP_DIR=$(C1_DIR)/scan_sim_top
+
+c1-reset-x-slice: $(C1_DIR)/rb_slice/6_final.odb
+	$(c1_check) reset-x-slice RESET_SIM_SLICE_NETLIST=$(C1_DIR)/rb_slice/6_final.v RESET_SIM_DIR=$(C1_DIR)/reset_sim
+
+c1-reset-x-top: $(C1_DIR)/rb_slice/6_final.odb $(C1_DIR)/monza_rb/6_final.odb
+	$(c1_check) reset-x-top RESET_SIM_TOP_NETLIST=$(C1_DIR)/monza_rb/6_final.v RESET_SIM_SLICE_NETLIST=$(C1_DIR)/rb_slice/6_final.v \
+		RESET_SIM_DIR=$(C1_DIR)/reset_sim
+
+c1-figures-slice: $(C1_DIR)/rb_slice/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_figures.py rb_slice $(C1_DIR)
+
+c1-figures-top: $(C1_DIR)/monza_rb/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_figures.py monza_rb $(C1_DIR)
+
+# the spares that the rules of eco/c1 take are exempt from the tie and open-output rules
+c1-check-spares-slice: $(C1_DIR)/rb_slice/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_spares.py $(C1_DIR)/rb_slice/final.def $(C0_DIR)/rb_slice/scan_chains.txt \
+		--eco $(C1_DIR)/rb_slice/eco_spares.txt
+
+c1-check-spares-top: $(C1_DIR)/monza_rb/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/check_spares.py $(C1_DIR)/monza_rb/final.def $(C0_DIR)/monza_rb/scan_chains.txt \
+		--eco $(C1_DIR)/monza_rb/eco_spares.txt
+
+# c0's placed layout (the eco places nothing) and c1's routed one
+c1-check-floorplan-top: $(C1_DIR)/monza_rb/6_final.odb
+	BUILD_DIR=$(C1_DIR) python3 $(PROJECT_DIR)/scripts/check_floorplan.py monza_rb $(C1_DIR)/monza_rb/6_final.def \
+		--chain-list $(C0_DIR)/monza_rb/scan_chains.txt
+
+# c0's outline, pins, pin order and macro places, so that the chip takes c1's LEF as c0's
+c1-dropin: $(c1_slice_views) $(c1_top_views)
+	set -e; for level in rb_slice monza_rb; do \
+		python3 $(PROJECT_DIR)/scripts/check_dropin.py $$level \
+			--reference-lef $(C0_DIR)/$$level/$$level.lef --lef $(C1_DIR)/$$level/$$level.lef \
+			--reference-def $(C0_DIR)/$$level/final.def --def $(C1_DIR)/$$level/final.def; \
+	done
+
+# the views against the routed level within 1 ps, port by port
+c1-check-views: $(c1_slice_views) $(c1_top_views)
+	$(call view_check,rb_slice,$(C1_DIR),$(call c1_script,rb_slice,view_check))
+	$(call view_check,monza_rb,$(C1_DIR),$(call c1_script,monza_rb,view_check))
+	python3 $(PROJECT_DIR)/scripts/check_views.py $(C1_DIR)/checks/views --stepping c1 --mode $(VIEW_CHECK_MODE) \
+		--corners $(VIEW_CHECK_CORNERS) --tolerance 1.0
+
+# each routed level against the patched RTL, guided by c1's synthesis, with each spare
+# flip-flop that the change takes named as the register that it holds
+c1-equiv-slice: $(C1_DIR)/rb_slice/6_final.odb
+	BUILD_DIR=$(C1_DIR) EQUIV_DESIGN=$(PROJECT_DIR)/designs/rb_slice_c1.json SYNTH_STAGES=$(C1_DIR)/rb_slice/synth_stages \
+		EQUIV_PAIRS=$(C1_DIR)/rb_slice/eco/registers.txt THREADS=$(THREADS) $(EQUIV_RUN) rb_slice 6_final
+
+c1-equiv-top: $(C1_DIR)/monza_rb/6_final.odb
+	BUILD_DIR=$(C1_DIR) EQUIV_DESIGN=$(PROJECT_DIR)/designs/monza_rb_c1.json SYNTH_STAGES=$(C1_DIR)/monza_rb/synth_stages \
+		EQUIV_PAIRS=$(C1_DIR)/monza_rb/eco/registers.txt THREADS=$(THREADS) $(EQUIV_RUN) monza_rb 6_final
+
+# FOLDER: flat timing at SS and FF of the top and slice in FOLDER, with the c1 constraints
+define c1_flat_timing
+	mkdir -p $(1)/checks
+	set -e; for level in rb_slice monza_rb; do \
+		LEVEL=$$level STAGE=6_final BUILD_DIR=$(1) RCX_SPEF=$(1)/checks/$$level.rcx.spef $(OPENROAD) -exit -no_init \
+			$(PROJECT_DIR)/flow/abstract.tcl > $(1)/checks/$$level.rcx.log 2>&1 || (tail -20 $(1)/checks/$$level.rcx.log; false); \
+	done
+	set -e; for mode in $(flat_timing_modes); do for corner in $(flat_timing_corners); do for view in $(flat_timing_views); do \
+		log=$(1)/checks/flat_timing_$${view}_$${mode}_$$corner.log; \
+		TIMING_VIEW=$$view SIGNOFF_MODE=$$mode CORNER_VIEW=$$corner LEVEL=monza_rb STAGE=6_final BUILD_DIR=$(1) \
+			PROJECT_DIR=$(PROJECT_DIR) STEPPING=c1 $(PNR_RUN) $(PROJECT_DIR)/flow/flat_timing.tcl > $$log 2>&1 || (tail -20 $$log; false); \
+	done; done; done
+	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(1)/checks --modes $(flat_timing_modes)
+endef
+
+# the c1 slice flat in c0's top, which the top's eco does not need: the slice's change
+# timed in the top as it stands before the top's own change. The folder links c0's top
+# and c1's slice with its views.
+C1_FLAT_C0_TOP = $(C1_DIR)/flat_c0_top
+c1-flat-timing-slice: $(C1_DIR)/rb_slice/6_final.odb $(c1_slice_views) $(C0_DIR)/monza_rb/6_final.odb
+	rm -rf $(C1_FLAT_C0_TOP)
+	mkdir -p $(C1_FLAT_C0_TOP)
+	ln -s $(C0_DIR)/monza_rb $(C1_FLAT_C0_TOP)/monza_rb
+	ln -s $(C1_DIR)/rb_slice $(C1_FLAT_C0_TOP)/rb_slice
+	ln -s $(C0_DIR)/macros $(C1_FLAT_C0_TOP)/macros
+	$(call c1_flat_timing,$(C1_FLAT_C0_TOP))
+
+# both c1 levels flat
+c1-flat-timing: $(C1_DIR)/rb_slice/6_final.odb $(C1_DIR)/monza_rb/6_final.odb $(c1_slice_views)
+	$(call c1_flat_timing,$(C1_DIR))
+
+# every mode and corner of each c1 run read the 10 ps hold uncertainty and 110 ps limit
+c1-limits:
+	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-c1)
+	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-c1)
+
+c1-checks: c1-scan-sim-slice c1-scan-sim-top c1-reset-x-slice c1-reset-x-top c1-figures-slice c1-figures-top \
+	c1-check-spares-slice c1-check-spares-top c1-check-floorplan-top c1-dropin c1-check-views \
+	c1-equiv-slice c1-equiv-top c1-flat-timing-slice c1-flat-timing c1-gds-layers
+
+# the spare map of the integration notes: c0's routed islands and the cells that c1 takes
+.PHONY: spare-map
+spare-map: $(C1_DIR)/rb_slice/6_final.odb $(C1_DIR)/monza_rb/6_final.odb
+	python3 $(PROJECT_DIR)/scripts/spare_map.py --command "make spare-map" -o $(PROJECT_DIR)/doc/spare_map.rst \
+		--level rb_slice $(C0_DIR)/rb_slice/final.def $(C1_DIR)/rb_slice/eco_spares.txt \
+		--level monza_rb $(C0_DIR)/monza_rb/final.def $(C1_DIR)/monza_rb/eco_spares.txt
+
+# each c1 level's picture, with a gold ring at every spare that the change takes
+.PHONY: c1-pictures
+c1-pictures: $(C1_DIR)/rb_slice/6_final.odb $(C1_DIR)/monza_rb/6_final.odb
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/picture.py $(C1_DIR)/rb_slice/final.def $(C1_DIR)/rb_slice/final.png --width 800 \
+		--mark $(C1_DIR)/rb_slice/eco_spares.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/picture.py $(C1_DIR)/monza_rb/final.def $(C1_DIR)/monza_rb/final.png --width 450 \
+		--lef $(C1_DIR)/rb_slice/rb_slice.lef --mark $(C1_DIR)/monza_rb/eco_spares.txt

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF as a PNG, each unit in its own colour.
 
-usage: picture.py DEF PNG [--width PIXELS] [--lef FILE ...]
+usage: picture.py DEF PNG [--width PIXELS] [--lef FILE ...] [--mark FILE]
+
+--mark takes a list whose first column names instances, such as a metal change's spare
+list; each named instance is drawn with a gold ring, 6 um across or 2.5% of the die's
+longer side where that is more, so that cells too small for the picture can be found.
 """
 
 import argparse
@@ -33,6 +37,9 @@ UNITS = [
 OTHER = "#c8c8c8"
 MACRO = "#404040"
 SPARE = "#000000"
+MARK = "#ffd700"
+MARK_UM = 6.0
+MARK_SHARE = 0.025
 
 
 def lef_sizes(paths):
@@ -82,7 +89,12 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--mark", help="instances to ring, the first word of each line")
     args = parser.parse_args()
+    marks = set()
+    if args.mark:
+        with open(args.mark) as listing:
+            marks = {line.split()[0] for line in listing if line.split() and not line.startswith("#")}
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = args.lef + glob.glob(os.path.join(platform, "*.lef"))
@@ -103,6 +115,9 @@ def main():
         return layers[colour]
 
     outline = layer_of("#000000")
+    if marks:
+        # the first layer is drawn on top
+        layers = {MARK: layout.layer(len(layers) + 1, 0), **layers}
     frame = db.DBox(die[0], die[1], die[2], die[3])
     edge = max(frame.width(), frame.height()) / 400.0
     for box in (db.DBox(frame.left, frame.bottom, frame.right, frame.bottom + edge),
@@ -111,6 +126,7 @@ def main():
                 db.DBox(frame.right - edge, frame.bottom, frame.right, frame.top)):
         top.shapes(outline).insert(box)
     missing = set()
+    marked = set()
     for name, master, x, y, orientation in components:
         if master not in sizes:
             missing.add(master)
@@ -128,8 +144,21 @@ def main():
             colour = next((c for prefix, c in UNITS if re.match(re.escape(prefix) + r"\d*[.\[/]", name)), OTHER)
         colours[colour] = True
         top.shapes(layer_of(colour)).insert(db.DBox(x, y, x + width, y + height))
+        if name in marks:
+            marked.add(name)
+            centre_x, centre_y = x + width / 2, y + height / 2
+            size = max(MARK_UM, MARK_SHARE * max(frame.width(), frame.height()))
+            ring = db.DBox(centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
+            thickness = size / 8
+            for box in (db.DBox(ring.left, ring.bottom, ring.right, ring.bottom + thickness),
+                        db.DBox(ring.left, ring.top - thickness, ring.right, ring.top),
+                        db.DBox(ring.left, ring.bottom, ring.left + thickness, ring.top),
+                        db.DBox(ring.right - thickness, ring.bottom, ring.right, ring.top)):
+                top.shapes(layer_of(MARK)).insert(box)
     if missing:
         print("no size for: " + " ".join(sorted(missing)[:10]), file=sys.stderr)
+    if marks - marked:
+        sys.exit(f"{args.def_file}: no placed instance for {len(marks - marked)} marks, such as {sorted(marks - marked)[0]}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
