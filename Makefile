@@ -190,6 +190,14 @@ define handoff_manifest
 	@echo "handoff: $(HANDOFF_DIR)/$(1), $$(wc -l < $(HANDOFF_DIR)/$(1)/MANIFEST) files"
 endef
 
+# one stepping's folder alone, for a stepping signed off after the others
+.PHONY: handoff-g1000 handoff-c0 handoff-c1
+handoff-g1000 handoff-c0 handoff-c1: handoff-%:
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/$*.part
+	$(call handoff_stepping,$*,$(BUILD_DIR)/$*,-$*,$(if $(filter c1,$*),$(C0_DIR)))
+	$(if $(filter c1,$*),$(handoff_c1))
+	$(call handoff_manifest,$*)
+
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_stepping,a0,$(BUILD_DIR),)
