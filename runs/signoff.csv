@@ -180,6 +180,31 @@ rb_slice-c0,setup_slack_ns,0.097877
 rb_slice-c0,synth_cells,33843
 rb_slice-c0,timed_endpoints,35202
 rb_slice-c0,wire_length_um,238037
+rb_slice-c1,bench_cycles,3206
+rb_slice-c1,bench_descriptors_per_kcycle,7979
+rb_slice-c1,bench_heavy_descriptors_per_kcycle,6378
+rb_slice-c1,bench_light24_descriptors_per_kcycle,2806
+rb_slice-c1,bench_light5_descriptors_per_kcycle,2223
+rb_slice-c1,bench_light_entries_reached,2048
+rb_slice-c1,bench_light_mixed_descriptors_per_kcycle,2724
+rb_slice-c1,bench_records288_per_kcycle,1686
+rb_slice-c1,bench_records450_per_kcycle,1101
+rb_slice-c1,bench_rows15_descriptors_per_kcycle,2159
+rb_slice-c1,bench_rows20444_descriptors_per_kcycle,3559
+rb_slice-c1,bench_rows288_descriptors_per_kcycle,7977
+rb_slice-c1,bench_rows450_descriptors_per_kcycle,7985
+rb_slice-c1,cell_area_um2,6308.07
+rb_slice-c1,core_area_um2,15152.4
+rb_slice-c1,die_area_um2,15444.6
+rb_slice-c1,excepted_endpoints,0
+rb_slice-c1,exceptions,2
+rb_slice-c1,hold_slack_ns,0.007477
+rb_slice-c1,period_ns,1.176
+rb_slice-c1,power_mw,35.6213
+rb_slice-c1,setup_slack_ns,0.097877
+rb_slice-c1,synth_cells,34442
+rb_slice-c1,timed_endpoints,35204
+rb_slice-c1,wire_length_um,238150
 rb_slice-g1000,bench_cycles,3206
 rb_slice-g1000,bench_descriptors_per_kcycle,7979
 rb_slice-g1000,bench_heavy_descriptors_per_kcycle,6290
