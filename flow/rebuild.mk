@@ -7,8 +7,12 @@ rebuild_targets_a0 = final-slice abstract-slice final-top abstract-top
 rebuild_targets_b0 = $(rebuild_targets_a0) eco-b0-slice abstract-b0-slice eco-b0-top abstract-b0-top
 rebuild_targets_g1000 = g1000-final-slice g1000-abstract-slice g1000-final-top g1000-abstract-top
 rebuild_targets_c0 = c0-final-slice c0-abstract-slice c0-final-top c0-abstract-top
-rebuild_targets_c1 = c1-eco-slice c1-abstract-slice c1-eco-top c1-abstract-top
+rebuild_targets_c1 = $(rebuild_targets_c0) c1-eco-slice c1-abstract-slice c1-eco-top c1-abstract-top
 REBUILD_STEPPINGS = a0 b0 g1000 c0 c1
+
+# an eco's rebuild lays out its base stepping too, which is then held to its own manifest
+rebuild_also_b0 = a0
+rebuild_also_c1 = c0
 
 .PHONY: $(addprefix manifest-,$(REBUILD_STEPPINGS)) $(addprefix rebuild-check-,$(REBUILD_STEPPINGS))
 
@@ -26,5 +30,8 @@ $(addprefix rebuild-check-,$(REBUILD_STEPPINGS)): rebuild-check-%:
 	env -u MAKEFLAGS -u MAKEOVERRIDES -u GRADE -u STEPPING -u LAYOUT_VARIANT $(MAKE) --no-print-directory -C $(REBUILD_DIR)/$*/checkout \
 		BUILD_DIR=$(REBUILD_DIR)/$*/checkout/build THREADS=$(THREADS) $(rebuild_targets_$*) \
 		> $(REBUILD_DIR)/$*/build.log 2>&1 || (tail -40 $(REBUILD_DIR)/$*/build.log; false)
-	python3 $(PROJECT_DIR)/scripts/manifest.py check $* $(REBUILD_DIR)/$*/checkout/build $(MANIFEST_DIR)/$*.txt \
-		> $(REBUILD_DIR)/$*/check.log; status=$$?; cat $(REBUILD_DIR)/$*/check.log; exit $$status
+	status=0; for stepping in $* $(rebuild_also_$*); do \
+		python3 $(PROJECT_DIR)/scripts/manifest.py check $$stepping $(REBUILD_DIR)/$*/checkout/build $(MANIFEST_DIR)/$$stepping.txt \
+			> $(REBUILD_DIR)/$*/check_$$stepping.log || status=1; \
+		cat $(REBUILD_DIR)/$*/check_$$stepping.log; \
+	done; exit $$status
