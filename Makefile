@@ -78,6 +78,11 @@ check-bad-inputs:
 	grep -q "PASS monza_rb/route/results/asap7/monza_rb/base/6_final.spef" $(BUILD_DIR)/checks/manifest_bad.log
 	grep -q "PASS monza_rb/monza_rb_tt.lib" $(BUILD_DIR)/checks/manifest_bad.log
 	grep -q "manifest a0 fails: 1 failure in" $(BUILD_DIR)/checks/manifest_bad.log
+	$(PYTHON_EXE) tests/cases/gds_layers_bad/make_gds.py $(BUILD_DIR)/checks/gds_layers_bad
+	! $(PYTHON_EXE) scripts/gds_layers.py $(BUILD_DIR)/checks/gds_layers_bad/before.gds $(BUILD_DIR)/checks/gds_layers_bad/after.gds \
+		> $(BUILD_DIR)/checks/gds_layers_bad.log 2>&1
+	grep -q "gds_layers: layers other than metal and via differ: GATE$$" $(BUILD_DIR)/checks/gds_layers_bad.log
+	grep -q "^M2 .* differs$$" $(BUILD_DIR)/checks/gds_layers_bad.log
 	! python3 scripts/check_spares.py tests/cases/spares_bad/spares_bad.def tests/cases/spares_bad/scan_chains.txt \
 		--eco tests/cases/spares_bad/eco.txt > $(BUILD_DIR)/checks/check_spares_bad.log
 	grep -q "FAIL ties: spare_1_nand2_0 B is on n_logic, not on a tie of island 1" $(BUILD_DIR)/checks/check_spares_bad.log
