@@ -78,6 +78,32 @@ monza_rb-c0,setup_slack_ns,0.121053
 monza_rb-c0,synth_cells,15393
 monza_rb-c0,timed_endpoints,36529
 monza_rb-c0,wire_length_um,361382
+monza_rb-c1,bench_cycles,3206
+monza_rb-c1,bench_descriptors_per_kcycle,7979
+monza_rb-c1,bench_heavy_descriptors_per_kcycle,6378
+monza_rb-c1,bench_light24_descriptors_per_kcycle,2806
+monza_rb-c1,bench_light5_descriptors_per_kcycle,2223
+monza_rb-c1,bench_light_entries_reached,2048
+monza_rb-c1,bench_light_mixed_descriptors_per_kcycle,2724
+monza_rb-c1,bench_records288_per_kcycle,1686
+monza_rb-c1,bench_records450_per_kcycle,1101
+monza_rb-c1,bench_rows15_descriptors_per_kcycle,2159
+monza_rb-c1,bench_rows20444_descriptors_per_kcycle,3559
+monza_rb-c1,bench_rows288_descriptors_per_kcycle,7977
+monza_rb-c1,bench_rows450_descriptors_per_kcycle,7985
+monza_rb-c1,cell_area_um2,4428.11
+monza_rb-c1,core_area_um2,157466
+monza_rb-c1,die_area_um2,158479
+monza_rb-c1,excepted_endpoints,4
+monza_rb-c1,exceptions,6
+monza_rb-c1,hold_slack_ns,0.006797
+monza_rb-c1,max_delays_ns,0.586
+monza_rb-c1,period_ns,1.176
+monza_rb-c1,power_mw,289.346
+monza_rb-c1,setup_slack_ns,0.093895
+monza_rb-c1,synth_cells,15500
+monza_rb-c1,timed_endpoints,36529
+monza_rb-c1,wire_length_um,361625
 monza_rb-g1000,bench_cycles,3206
 monza_rb-g1000,bench_descriptors_per_kcycle,7979
 monza_rb-g1000,bench_heavy_descriptors_per_kcycle,6290
