@@ -54,3 +54,17 @@ signoff-c0: signoff-c0-slice signoff-c0-top c0-limits c0-check-spares-slice c0-c
 c0-limits:
 	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-c0)
 	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-c0)
+
+# sign-off's equiv on each placed C0 netlist, with the spare flip-flops in it: the level's
+# configuration with the placed DEF in place of the routed one, written into the build
+.PHONY: c0-equiv-placed
+c0-equiv-placed:
+	mkdir -p $(C0_DIR)/checks
+	set -e; for level in rb_slice monza_rb; do \
+		sed -e "s|^def = \"build/c0/$$level/final.def\"|def = \"build/c0/$$level/3_place.def\"|" \
+			-e "s|^name = \"$$level-c0\"|name = \"$$level-c0-placed\"|" signoff/$${level}_c0.toml > $(C0_DIR)/checks/$${level}_placed.toml; \
+		grep -q "^def = \"build/c0/$$level/3_place.def\"" $(C0_DIR)/checks/$${level}_placed.toml; \
+		$(SIGNOFF) run $(C0_DIR)/checks/$${level}_placed.toml --only equiv -j $(THREADS) --out $(BUILD_DIR)/signoff/$$level-c0-placed-equiv \
+			| tee $(C0_DIR)/checks/$${level}_placed_equiv.log; \
+		grep -q "^PASS  equiv" $(C0_DIR)/checks/$${level}_placed_equiv.log; \
+	done
