@@ -28,3 +28,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,rb_slice,trial,0.0972,0.000,0.0186,0,0,6145.4,C0 without spares after the tree: 52.7% with synthesis at high effort
 020,rb_slice,final,0.0979,0.000,0.0075,0,0,6308.1,C0: 55 spare islands; B0 margins; last slew repair 10% under the limit; 53.8%
 020,monza_rb,final,0.1211,0.000,0.0068,0,0,4428.1,C0 on the run 020 slice views: 87 spare islands; hold fixes off the input nets; PE buffers fixed
+021,rb_slice,eco,0.0979,0.000,0.0075,0,0,6308.1,C1 metal-only ECO on C0: 9 spare gates and a tie of islands 39 50 and 28; 22 nets rerouted; no cell added or moved
+021,monza_rb,eco,0.0939,0.000,0.0068,0,0,4428.1,C1 on the C1 slice views: 11 spare gates of islands 21 to 28; 32 nets rerouted; worst setup now s_axis_ptr_tuser to u_ingress.flags_q[4]
