@@ -232,17 +232,17 @@ The plan of C0 and C1 was reviewed against the requirements and release 1.1's so
      - C1's function put as parameters into ``rtl/rb_desc_seq.sv``, ``rtl/rb_ingress.sv`` and ``tb/`` changes the sources that A0, B0, the grade and C0 are synthesized from, so C1's frozen start need not be the C0 that was taped out. An ECO's RTL and test changes belong in a patch applied to a copy, and sign-off's bench cannot override parameters.
      - high
      - ``rtl/`` and ``tb/`` stay as released. C1's changes are ``eco/c1/rtl.patch`` and ``eco/c1/tb.patch``, which ``make c1-sources`` applies to a copy under ``build/c1``, named by ``designs/rb_slice_c1.json`` and ``designs/monza_rb_c1.json``. C0 rebuilds byte for byte before C1 starts.
-     - ``signoff lock`` in every run. ``make rebuild-check-a0``, ``rebuild-check-b0``, ``rebuild-check-g1000`` and ``rebuild-check-c0`` against ``runs/manifests/``. The bench on the patched copy in ``rb_slice-c1`` and ``monza_rb-c1`` (run 021).
+     - ``signoff lock`` in every run. ``make rebuild-check-a0``, ``rebuild-check-b0``, ``rebuild-check-g1000``, ``rebuild-check-c0`` and ``rebuild-check-c1`` against ``runs/manifests/``; C0 rebuilt and matched its manifest before C1 was built (run 021). The patched bench, coverage and mutants in ``rb_slice-c1`` and ``monza_rb-c1`` (run 021).
    * - S2
      - ``constraints/clock.sdc`` set 10 ps and 110 ps only for ``b0``, and the grade's repair settings followed ``GRADE = g1000``. With ``STEPPING = c0`` the layout would have been placed and repaired to A0's 5 ps and 160 ps and failed sign-off's sdc check against the locked c0 limits.
      - high
      - The constraints and the flow name ``c0`` and ``c1`` wherever they name ``b0`` or the grade, and an unknown stepping stops both.
-     - The sdc check (22 items, every mode and corner) of ``rb_slice-c0`` and ``monza_rb-c0`` (run 020) and of ``rb_slice-c1`` and ``monza_rb-c1`` (run 021).
+     - The sdc check (22 items, every mode and corner) of ``rb_slice-c0`` and ``monza_rb-c0`` (runs 020 and 021) and of ``rb_slice-c1`` and ``monza_rb-c1`` (run 021), and ``make c0-limits c1-limits``.
    * - S3
      - Spare flip-flops on no chain fail the scan chain tracer at both levels. Stitching C1's flip-flop in by metal lengthens one chain a slice, flips its inversion and adds shift-mode hold paths that only spare buffers could fix.
      - medium
      - The islands are placed before the chains are stitched, so every spare flip-flop is on a chain with ``D`` tied in C0, and C1 rewires ``D`` alone.
-     - ``make c0-check-spares-slice c0-check-spares-top`` (every spare flip-flop on the tree and on its chain), ``make c0-scan-sim-slice c0-scan-sim-top`` (run 020), and the scan shift of C1 with C0's chains and ``[frozen]`` in the C1 runs (run 021).
+     - ``make c0-check-spares-slice c0-check-spares-top`` (every spare flip-flop on the tree and on its chain), ``make c0-scan-sim-slice c0-scan-sim-top`` (run 020), ``make c1-check-spares-slice c1-check-spares-top`` and ``c1-scan-sim-slice c1-scan-sim-top`` with C0's chain lists, and ``[frozen]`` ``clock_tree`` in the C1 runs (run 021).
    * - S4
      - The slice core holds 8,182 um\ :sup:`2` at 54%. A0 leaves 53 um\ :sup:`2` and the grade 45 um\ :sup:`2`, and 30 islands take 43 um\ :sup:`2`, so C0 would stand at 53.9 to 54.0% before the spare flip-flops' tree load, where runs of one netlist differ by 0.1%.
      - high
@@ -252,4 +252,4 @@ The plan of C0 and C1 was reviewed against the requirements and release 1.1's so
      - An incremental reroute on C0's database moves neighbouring wires and clock trunks, even for FIXED and dont_touch nets, while C0's hold margins at 10 ps are a few ps. Unchanged paths and the slice's clock delay at the top could fail hold, and every metal mask would change.
      - high
      - Only the changed nets are routed. Every other net is held as special wiring and spliced back into the DEF. C1's slice is timed flat with C0's top before the top's ECO.
-     - ``nets_rerouted`` of ``[frozen]`` and the changed-mask list in run 021's record, flat timing of C1's slice with C0's top, and the whole runs of ``rb_slice-c1`` and ``monza_rb-c1``.
+     - ``nets_rerouted`` of ``[frozen]`` (22 and 32), ``make c1-gds-layers`` (base layers unchanged) in run 021's record, ``make c1-flat-timing-slice`` (the C1 slice flat in C0's top, before the top's ECO), and the whole runs of ``rb_slice-c1`` and ``monza_rb-c1`` (run 021).

@@ -250,12 +250,12 @@ C1 changes two things that the chip sees:
 - **PE cluster.** Each slice holds 32 descriptor credits after reset, and after every reset, instead of 16. A PE cluster on a C1 block must hold a descriptor queue of 32 entries and return a credit for each descriptor that it takes, as before. A cluster with 16 entries must not be paired with C1.
 - **Software.** ``status_flags`` holds the flags of the range in flight. The accepted configuration beat of each range clears them, and a configuration's own flags (bits 0 and 5) are set one cycle after it and kept. Software reads the flags of a range after its closing beat and before it sends the next configuration beat, without resetting the block. On A0, B0, the grade and C0 the flags stay set until reset.
 
-Every other figure of *Monza-RB interface* holds for both steppings, latency and throughput included. The spare cells that later ECOs can use are listed island by island in the spare map (``doc/spare_map.rst``, which ``make spare-map`` writes with ``scripts/spare_map.py`` from the routed C0 layouts and C1's spare lists), with the cells that C1 has taken. Every standard cell of C0 has two islands within 25 um (``make c0-check-spares-slice c0-check-spares-top``).
+Every other figure of *Monza-RB interface* holds for both steppings, latency and throughput included. C0's scan chains carry the spare flip-flops, so each of the 32 chains through the slices holds 2,115 flip-flops and each of the top's own four 1,764, and a load takes 2,115 edges; C1 keeps C0's chains, their order and their inversion (``scan/`` in each hand-off folder). The spare cells that later ECOs can use are listed island by island in the spare map (``doc/spare_map.rst``, which ``make spare-map`` writes with ``scripts/spare_map.py`` from the routed C0 layouts and C1's spare lists), with the cells that C1 has taken. Every standard cell of C0 has two islands within 25 um (``make c0-check-spares-slice c0-check-spares-top``).
 
 Deliverables
 ------------
 
-``make handoff`` writes the views of each stepping into ``build/handoff/a0`` and ``build/handoff/b0``, and the grade's into ``build/handoff/g1000``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +273,15 @@ Deliverables
    * - ``spef/``
      - ``<level>_nominal_rc.spef``, the one extraction of each level. The kit has a single RC rule set, and sign-off used the same parasitics at SS, TT and FF. The top's leaves the slices out, so a flat run reads the slice's at each ``u_slice<n>``
    * - ``sdc/``
-     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0`` or ``b0``), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
+     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0`` or ``c1``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
    * - ``scan/``
      - the order of every chain of each level
    * - ``signoff/``
      - the report of each whole sign-off run
    * - ``eco/`` (B0)
      - ``eco_b0.tcl``, the ECO's log of each level, and each level's proofs against A0 (``*_a0``) and against the RTL (``*_rtl``)
+   * - ``eco/`` (C1)
+     - the patches, the written rules (``*.eco``) and the ECO scripts; for each level the spares taken (``*_spares.txt``), the changed registers, the timing through each rerouted net, the layers that differ from C0's GDS (``*_masks.txt``), and three proofs: the rest equal to C0 outside the changed points (``*_c0_rest``), the patched netlist equal to C1's synthesis (``*_synthesis``) and the routed level equal to the patched RTL (``*_rtl``)
 
 Known weaknesses
 ----------------
