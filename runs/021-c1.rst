@@ -260,7 +260,7 @@ them with ``--record``):
 .. code-block:: text
 
    rb_slice-g1000  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
-   monza_rb-g1000  (--release): not yet made
+   monza_rb-g1000  SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (--release)
 
 Each ``--release`` run went into the folder that the level's configuration names, so each
 top's ``levels`` check read its slice's release run. A run with both ``--record`` and
@@ -307,6 +307,8 @@ take C0's chain lists, since the ECO freezes the chains.
      - pass: a clone of commit ``4d83048`` built C0 and then C1, and both matched their manifests in all 16 files; ``rebuild-check-b0`` (with A0) and ``rebuild-check-g1000`` passed from the same commit
    * - ``c0-equiv-placed`` (C0)
      - pass: sign-off's ``equiv`` on each placed C0 netlist with its spare flip-flops (6 of 6 items at each level), which run 020 had not made on its trial
+   * - ``c0-check-spares-slice``, ``c0-check-spares-top``, ``c0-scan-sim-slice``, ``c0-scan-sim-top``, ``c0-reset-x-slice``, ``c0-reset-x-top``, ``c0-check-floorplan-top``, ``c0-dropin``, ``c0-bumps``, ``c0-check-views``, ``c0-equiv-slice``, ``c0-equiv-top`` (C0)
+     - pass again on the rebuilt C0, as in run 020: 4 and 36 chains, 8 and 30 outputs, A0's pins and outline, the committed bump sources, views within 1.0 ps, both levels EQUIVALENT to the RTL
    * - ``c0-flat-timing``, ``c0-figures-slice``, ``c0-figures-top`` (C0)
      - pass, on the rebuilt C0: setup +95.9 ps flat at SS, hold +4.6 ps flat at FF (top) and +7.4 ps inside the slices, PE input hold +16.0 ps
 
@@ -335,7 +337,7 @@ Not checked
   and 018, whose layouts ``rebuild-check-b0`` matched here.
 - ``make handoff`` as a whole needs A0's and B0's sign-off reports in the build folder,
   which this build does not hold. ``make handoff-g1000``, ``handoff-c0`` and ``handoff-c1``
-  wrote the C0 and C1 folders, 34 and 62 files; the grade's waits for its top's run with ``--release``.
+  wrote those steppings' folders: 34 files for the grade, 34 for C0 and 62 for C1.
 - The two known mutant survivors stand (``signoff/pending``), in C1's bench as in C0's.
 - Figures that rest on the SRAM macros are estimates, since they have a typical Liberty only
   and no layout.
