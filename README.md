@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 ## Status
 
-**Release 1.2** is declared at commit `4d83048`: stepping C0 with spare cells and its metal change C1 join A0, B0 and the 1 GHz grade of release 1.1, which stand as released. Every level of A0, B0, C0 and C1 has passed a whole sign-off run with `--record` and one with `--release` (runs 017 to 021), and the grade's slice with `--release` too, while the grade's top has yet to have its `--release` run (`g1000_release`), and A0, B0, the grade, C0 and C1 rebuilt from that commit byte for byte against their manifests. What stays open is in [signoff/pending](signoff/pending) and under "Open" below.
+**Release 1.2** is declared at commit `4d83048`: stepping C0 with spare cells and its metal change C1 join A0, B0 and the 1 GHz grade of release 1.1, which stand as released. Every level of every stepping has passed a whole sign-off run with `--record` and one with `--release` (runs 017 to 021), and A0, B0, the grade, C0 and C1 rebuilt from that commit byte for byte against their manifests. What stays open is in [signoff/pending](signoff/pending) and under "Open" below.
 
 **Stepping C0** ([runs/020-c0.rst](runs/020-c0.rst), [runs/021-c1.rst](runs/021-c1.rst)) is the RTL of release 1.0 laid out afresh at 1.176 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make c0-dropin`), with spare islands at both levels: 55 in the slice and 87 in the top, each of two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop on its chain and two ties. `rb_slice-c0` and `monza_rb-c0` passed with `--record` (run 020) and with `--release` (run 021, on a rebuild that matched run 020's layouts in every file). The grade's weaknesses are gone in C0: no input port's own net carries a hold buffer, the PE port buffers stay on their pins' rows, and the slice's worst transition is 98.6 ps.
 
@@ -21,7 +21,7 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 | level | A0 (run 017) | B0 (run 018) | 1 GHz grade (runs 019, 021) | C0 (runs 020, 021) | C1 (run 021) |
 |---|---|---|---|---|---|
 | `rb_slice` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` |
-| `monza_rb` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019); no `--release` run yet | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` |
+| `monza_rb` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` |
 
 The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave the top 36 scan chains; C1's is that RTL with `eco/c1/rtl.patch`. The slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²), with the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
 
@@ -78,6 +78,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make figures-slice`, `make figures-top`, `make figures-b0-slice`, `make figures-b0-top` | SLVT share, utilization, channels, hold-buffer share and clock transition of the routed layouts |
 | `make check-floorplan-top` | the top's scan ports, PE port buffers, port strip and strip taps on its placed and routed layouts |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and sign-off reports of both levels of every stepping, with B0's and C1's ECO scripts, patches, proofs and C1's changed-mask lists, in `build/handoff/` |
+| `make handoff-g1000`, `handoff-c0`, `handoff-c1` | one stepping's folder of `make handoff` alone |
 | `make c0-final-slice`, `c0-abstract-slice`, `c0-final-top`, `c0-abstract-top`, `signoff-c0` | stepping C0 under `build/c0` with its spare islands, its whole sign-off runs and its own checks, among them `c0-check-spares-slice`, `c0-check-spares-top`, `c0-dropin` and `c0-check-views` |
 | `make c0-equiv-placed` | sign-off's `equiv` on each placed C0 netlist with its spare flip-flops |
 | `make c1-sources`, `c1-eco-slice`, `c1-abstract-slice`, `c1-eco-top`, `c1-abstract-top` | C1's patched RTL and testbench under `build/c1`, its metal-only ECO on C0's routed levels, and its views |
