@@ -14,9 +14,9 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 **Metal change C1** (run 021) gives each slice 32 descriptor credits and makes an accepted configuration beat clear `status_flags` (see [doc/interface.rst](doc/interface.rst) and the integration notes). Its RTL and testbench changes are patches in `eco/c1/`, applied to a copy under `build/c1`. The ECO (`make c1-eco-slice c1-eco-top`) compares the changed registers' cones with C0's routed netlist, maps the written rules of `eco/c1/*.eco` onto the nearest spares (10 of the slice's 715 spare cells, 11 of the top's 1,131), routes only the changed nets and splices them into C0's wires: no cell added, removed, moved or resized, 22 nets rerouted in the slice and 32 in the top, and the base layers and M1 unchanged in area (`make c1-gds-layers`; the slice's masks M2 to M6 and V1 to V5 differ, and the top's M2 to M7 and V1 to V6). The patched bench passed every run with 100% line and branch coverage and the known mutant survivors. `rb_slice-c1` and `monza_rb-c1` passed with `--record` and with `--release`, and every own check of C0 passes on C1 too, the scan shift with C0's chain lists. The spare map for later ECOs is [doc/spare_map.rst](doc/spare_map.rst).
 
-**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000` and `rebuild-check-c1` rebuilt B0 with A0, the grade, and C1 with C0, each in a clone of commit `4d83048`, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included; `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone. The commits after it change only the README, the records and the pending list.
+**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000` and `rebuild-check-c1` rebuilt B0 with A0, the grade, and C1 with C0, each in a clone of commit `4d83048`, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included; `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone. The commits after it change only the README, the documents in `doc/`, the records in `runs/` and the pending list.
 
-**Open.** The two mutant survivors (`mutant_survivors`), the `tool:` row on a variant's limits (`b0_limits`, tried again with sign-off 1.6d and refused in the same words), and the grade's two weaknesses that C0 removes but the released grade keeps (`g1000_views`, `g1000_pe_buffers`). Flat timing puts C0's and C1's thinnest hold at +4.6 ps at FF on a path of the top's collector (`u_collect.g_slice[5].g_entry[1].entry_q[3]` to `pick_second_q[3]`), against +6.8 ps in sign-off; run 020 had given +7.4 ps, which is the figure inside the slices.
+**Open.** The two mutant survivors (`mutant_survivors`), the `tool:` row on a variant's limits (`b0_limits`, tried again with sign-off 1.6d and refused in the same words), and the grade's two weaknesses that C0 removes but the released grade keeps (`g1000_views`, `g1000_pe_buffers`). Flat timing puts C0's and C1's thinnest hold at +4.6 ps at FF on a path of the top's collector (`u_collect.g_slice[5].g_entry[1].entry_q[3]` to `pick_second_q[3]`), against +6.8 ps in sign-off; run 020 had given +7.4 ps, which is the figure inside the slices. `make signoff`, `make release` and `make handoff` were not run whole in run 021: their C0, C1 and grade parts were run one by one (`make handoff-g1000 handoff-c0 handoff-c1` among them), and A0's and B0's whole runs stand from runs 017 and 018, on the layouts that their rebuild matched.
 
 | level | A0 (run 017) | B0 (run 018) | 1 GHz grade (runs 019, 021) | C0 (runs 020, 021) | C1 (run 021) |
 |---|---|---|---|---|---|
