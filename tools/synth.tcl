@@ -65,13 +65,13 @@ read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 # The 1 GHz grade builds at high effort. On the slice that gave 82 um2 less and 61 ps more
-# than the default, which the A0 outline needs. C0 and its metal change C1 do the same,
-# to leave room for the spare cells.
+# than the default, which the A0 outline needs. C0, its metal change C1 and D0, which
+# keeps C0's spare islands, do the same to leave room for the spare cells.
 set effort {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
     set effort {-effort high}
 }
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1}} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0}} {
     set effort {-effort high}
 }
 synthesize -stages $out_dir/synth_stages {*}$effort
