@@ -190,13 +190,13 @@ group's output changes is a lower bound of the share at which it loads.
      - 0.107
      - 0.006
    * - ``u_intake`` lanes and spare beat
-     - 334
+     - 384
      - 0.506
      - 0.164
      - 0.19 to 0.29
 
 Each bank's loop stages are valid in 40% of the cycles (``issue_valid`` and the valids
-behind it). A bank queue entry loads in 1 to 4% of the cycles, a FIFO side field in 1/64 of
+behind it). A bank queue entry loads in 1 to 5% of the cycles (a bank pushes a partial in up to 40% of them, over eight entries), a FIFO side field in 1/64 of
 the 2.3% of cycles that write a beat, and ``u_diff``'s registers at 2.3% of the cycles,
 although ``u_diff.length_valid`` is high for 87% of them while the cutter works through a
 beat. The merge intake's lanes change at a fifth of the edges and load at most of them.
@@ -217,7 +217,7 @@ about 0.5 uW (the top's ICGx1 gates read 0.51 uW each).
      - enable
    * - bank queues, a gate for each entry
      - 3,420
-     - 1 to 4%
+     - 1 to 5%
      - 4.78
      - push and write pointer, from registers
    * - bank loop stages, a gate for each stage
