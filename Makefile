@@ -13,6 +13,7 @@ include flow/grade.mk
 include flow/spares.mk
 include flow/c0.mk
 include flow/c1.mk
+include flow/d0.mk
 include flow/rebuild.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
@@ -101,6 +102,10 @@ check-bad-inputs:
 	! python3 scripts/check_spares.py tests/cases/spares_bad/spares_bad.def tests/cases/spares_bad/scan_chains.txt \
 		--eco tests/cases/spares_bad/eco_short.txt > $(BUILD_DIR)/checks/check_spares_eco_bad.log
 	grep -q "FAIL input: tests/cases/spares_bad/eco_short.txt line 2: not 'instance pin net'" $(BUILD_DIR)/checks/check_spares_eco_bad.log
+	! python3 scripts/check_patch.py tests/cases/d0_patch_bad/rtl.patch rtl > $(BUILD_DIR)/checks/check_patch_bad.log
+	grep -q "FAIL line 8: --- a/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
+	grep -q "FAIL line 9: +++ b/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
+	! grep -q "rb_cutter" $(BUILD_DIR)/checks/check_patch_bad.log
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
@@ -235,7 +240,7 @@ signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top fi
 	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
 	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
 	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0 \
-	signoff-g1000 signoff-c0 signoff-c1
+	signoff-g1000 signoff-c0 signoff-c1 signoff-d0
 
 # the release bars on every level and stepping, once make signoff has passed; an open item fails
 .PHONY: release
@@ -250,3 +255,5 @@ release: signoff
 	$(SIGNOFF) run signoff/monza_rb_c0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c0.release
 	$(SIGNOFF) run signoff/rb_slice_c1.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-c1.release
 	$(SIGNOFF) run signoff/monza_rb_c1.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c1.release
+	$(SIGNOFF) run signoff/rb_slice_d0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-d0.release
+	$(SIGNOFF) run signoff/monza_rb_d0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-d0.release
