@@ -22,6 +22,15 @@ if {![link_design -no_black_boxes $top]} {
     error "flat timing: $top does not link, a cell has no Liberty model"
 }
 
+# The layout tool times two inputs of a gate on one net as switching together, where
+# sign-off times each input alone by the cell's tables. On the collector's OA331 gates,
+# whose B2 and B3 share a net, that made the path at FF 11.8 ps faster (+4.6 ps of hold
+# against sign-off's +16.3 ps). FLAT_TIMING_HOOK names a script in tools/ that sets the
+# tool's timer to sign-off's reading.
+if {[info exists ::env(FLAT_TIMING_HOOK)] && $::env(FLAT_TIMING_HOOK) ne ""} {
+    source $::env(FLAT_TIMING_HOOK)
+}
+
 # parasitics as sign-off extracts them (abstract.tcl), read before the constraints, as in
 # sign-off, so that the register that the port budgets count from is picked on extracted
 # delays
