@@ -29,3 +29,6 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # the points whose next state differs between two netlists, register by register: WORK LEVEL [SLICE_LIB]
 CONE_DIFF_RUN = $(PROJECT_DIR)/tools/cone_diff.sh
+
+# flat timing reads tied inputs one at a time, as sign-off does
+export FLAT_TIMING_HOOK = $(PROJECT_DIR)/tools/flat_timing_hook.tcl
