@@ -32,3 +32,8 @@ CONE_DIFF_RUN = $(PROJECT_DIR)/tools/cone_diff.sh
 
 # flat timing reads tied inputs one at a time, as sign-off does
 export FLAT_TIMING_HOOK = $(PROJECT_DIR)/tools/flat_timing_hook.tcl
+
+# simulation options: the RTL's own assertions left out, and a random two-state start of
+# one module's instances, drawn from SEED by instance path: SEED MODULE
+SIM_NO_ASSERTIONS = --no-assert
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
