@@ -15,6 +15,7 @@ include flow/c0.mk
 include flow/c1.mk
 include flow/d0.mk
 include flow/rebuild.mk
+include flow/d0_checks.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -106,6 +107,7 @@ check-bad-inputs:
 	grep -q "FAIL line 8: --- a/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
 	grep -q "FAIL line 9: +++ b/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
 	! grep -q "rb_cutter" $(BUILD_DIR)/checks/check_patch_bad.log
+	$(MAKE) --no-print-directory clock-gate-model d0-gate-bad-cases
 
 # what every landing runs
 ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
