@@ -16,6 +16,7 @@ include flow/c1.mk
 include flow/d0.mk
 include flow/rebuild.mk
 include flow/d0_checks.mk
+include flow/d0_verify.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
