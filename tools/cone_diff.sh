@@ -3,11 +3,18 @@
 # register by register with scan_en held low, and the points whose next state differs, one
 # a line, into WORK/points.txt. Each listed point comes with a witness, and the list is
 # proved whole: with those points cut off both netlists, the rest is equivalent. With
-# --rest, WORK/points.txt is given, and only the rest is proved equivalent.
+# --rest, WORK/points.txt is given, and only the rest is proved equivalent. With --whole,
+# WORK/golden.v and WORK/candidate.v are compared as they stand, and any point that differs
+# is listed in WORK/differs.txt. CONE_CLOCK_GATES=as_enables reads a library clock gate as
+# the enable of its flip-flops, for a netlist that gates where the other holds.
 set -euo pipefail
 rest=0
+whole=0
 if [ "$1" = --rest ]; then
     rest=1
+    shift
+elif [ "$1" = --whole ]; then
+    whole=1
     shift
 fi
 work=$(realpath "$1")
@@ -43,6 +50,9 @@ check() {
         echo "registers: paired"
         echo "clock: ['clk']"
         echo "constants: {scan_en: 0}"
+        if [ -n "${CONE_CLOCK_GATES:-}" ]; then
+            echo "clock_gates: $CONE_CLOCK_GATES"
+        fi
         echo "threads: $threads"
         echo "budget_wall_s: 1800"
         echo "max_reported_differences: 100000"
@@ -61,6 +71,19 @@ check() {
 list_points() {
     sed -n 's/.*Found difference for PO: \(.*\) (index [0-9]*)$/\1/p' "$1/equiv.log" | sed 's/:data$//'
 }
+if [ $whole = 1 ]; then
+    check "$work" "$work/run"
+    list_points "$work/run" | sort -u > "$work/differs.txt"
+    case $status in
+        0) echo "cone_diff: every point of $work is proved equal"
+           exit 0 ;;
+        1) echo "cone_diff: $(wc -l < "$work/differs.txt") points differ"
+           sed 's/^/cone_diff: differs: /' "$work/differs.txt" | head -20
+           exit 1 ;;
+        *) echo "cone_diff: no answer for $work (exit $status)"
+           exit "$status" ;;
+    esac
+fi
 if [ $rest = 1 ]; then
     python3 "$project/scripts/c1_cone.py" cut "$work" "$work/points.txt"
     check "$work/cut" "$work/cut_run"

@@ -37,3 +37,7 @@ export FLAT_TIMING_HOOK = $(PROJECT_DIR)/tools/flat_timing_hook.tcl
 # one module's instances, drawn from SEED by instance path: SEED MODULE
 SIM_NO_ASSERTIONS = --no-assert
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
+# two netlists register by register as they stand, a library clock gate read as the enable
+# of its flip-flops, for a stepping that gates where the other holds: WORK LEVEL [SLICE_LIB]
+CONE_GATED_RUN = CONE_CLOCK_GATES=as_enables $(PROJECT_DIR)/tools/cone_diff.sh --whole
