@@ -135,3 +135,49 @@ d0-lockstep-bad: $(d0_verify_sources) $(d0_verify_bench) $(PROJECT_DIR)/tests/ca
 	grep -q 'lockstep: status_flags differs at edge [0-9]* (t0 + [0-9]*): d0 ' $(D0_LOCKSTEP_BAD)/workload.log
 	grep -q '^lockstep: monza_rb, 31 outputs compared at [0-9]* edges, [1-9][0-9]* differ$$' $(D0_LOCKSTEP_BAD)/workload.log
 	@echo "d0 lockstep fails on the bad input: $$(grep -o 'lockstep: status_flags differs at .*' $(D0_LOCKSTEP_BAD)/workload.log)"
+
+# proof of d0 against c1's synthesis register by register, with the registers of the list
+# cut off both and their outputs driven by shared free inputs. d0's clock gates are read as
+# the enables of their flip-flops.
+D0_CONE = $(D0_VERIFY)/cone
+D0_PROOF_THREADS ?= 4
+
+.PHONY: d0-cone-slice d0-cone-top d0-cone-bad
+
+# The netlists are taken as built (order-only), since d0's top netlist waits on the slice's
+# layout, and the proofs run at every call.
+d0-cone-slice: | $(D0_DIR)/rb_slice/synth.v $(C1_DIR)/rb_slice/synth.v
+	$(call d0_verify_need_rtl,$(D0_RTL))
+	rm -rf $(D0_CONE)/rb_slice
+	python3 $(PROJECT_DIR)/scripts/d0_cone.py prepare $(C1_DIR)/rb_slice/synth.v $(D0_DIR)/rb_slice/synth.v \
+		$(D0_CONE)/rb_slice --narrowed $(D0_NARROWED) > $(D0_CONE).rb_slice.log
+	tail -1 $(D0_CONE).rb_slice.log
+	THREADS=$(D0_PROOF_THREADS) $(CONE_GATED_RUN) $(D0_CONE)/rb_slice rb_slice
+
+# the top holds no register of the list, so every one is paired; the slices are boxes
+d0-cone-top: | $(D0_DIR)/monza_rb/synth.v $(C1_DIR)/monza_rb/synth.v $(C1_DIR)/rb_slice/rb_slice_ss.lib
+	rm -rf $(D0_CONE)/monza_rb
+	python3 $(PROJECT_DIR)/scripts/d0_cone.py prepare $(C1_DIR)/monza_rb/synth.v $(D0_DIR)/monza_rb/synth.v $(D0_CONE)/monza_rb
+	THREADS=$(D0_PROOF_THREADS) $(CONE_GATED_RUN) $(D0_CONE)/monza_rb monza_rb $(C1_DIR)/rb_slice/rb_slice_ss.lib
+
+# bad input: d0 with the bank's forward_older, which is not on the list, changed; its
+# synthesis must fail the proof on that register of each bank and on no other
+D0_CONE_BAD = $(D0_VERIFY)/cone_bad
+d0_verify_slice_files = $(shell python3 -c 'import json, sys; print(" ".join(p.split("/")[-1] for p in json.load(open(sys.argv[1]))["files"]))' \
+	$(PROJECT_DIR)/designs/rb_slice_d0.json)
+
+d0-cone-bad: $(d0_verify_sources) | $(C1_DIR)/rb_slice/synth.v
+	$(call d0_verify_need_rtl,$(D0_RTL))
+	rm -rf $(D0_CONE_BAD)
+	python3 $(PROJECT_DIR)/tests/cases/d0_cone_bad/make_rtl.py $(D0_RTL) $(D0_CONE_BAD)/rtl
+	mkdir -p $(D0_CONE_BAD)/rb_slice
+	cd $(PROJECT_DIR) && STEPPING=d0 THREADS=$(D0_PROOF_THREADS) $(SYNTH_RUN) rb_slice $(D0_CONE_BAD)/rb_slice \
+		$(addprefix $(D0_CONE_BAD)/rtl/,$(d0_verify_slice_files)) > $(D0_CONE_BAD)/rb_slice/synth.log 2>&1 \
+		|| (tail -20 $(D0_CONE_BAD)/rb_slice/synth.log; false)
+	python3 $(PROJECT_DIR)/scripts/d0_cone.py prepare $(C1_DIR)/rb_slice/synth.v $(D0_CONE_BAD)/rb_slice/synth.v \
+		$(D0_CONE_BAD)/cone --narrowed $(D0_NARROWED) > $(D0_CONE_BAD)/prepare.log
+	status=0; THREADS=$(D0_PROOF_THREADS) $(CONE_GATED_RUN) $(D0_CONE_BAD)/cone rb_slice > $(D0_CONE_BAD)/cone.log 2>&1 \
+		|| status=$$?; cat $(D0_CONE_BAD)/cone.log; test $$status -eq 1
+	grep -q '^cone_diff: differs: g_bank\[[0-9]\]\.u_bank\.forward_older$$' $(D0_CONE_BAD)/cone.log
+	test "$$(sed 's/\[[0-9]*\]/[*]/' $(D0_CONE_BAD)/cone/differs.txt | sort -u)" = 'g_bank[*].u_bank.forward_older'
+	@echo "d0 cone fails on the bad input at $$(wc -l < $(D0_CONE_BAD)/cone/differs.txt) points: $$(tr '\n' ' ' < $(D0_CONE_BAD)/cone/differs.txt)"
