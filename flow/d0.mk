@@ -121,3 +121,24 @@ handoff-d0:
 	mkdir -p $(HANDOFF_DIR)/d0.part/doc
 	cp $(PROJECT_DIR)/doc/spare_map.rst $(HANDOFF_DIR)/d0.part/doc/
 	$(call handoff_manifest,d0)
+
+# The trial of a placed or routed stage: worst slack by unit, clock gate enables included,
+# and power on the workload with estimated wires. Sign-off's power check simulates the
+# workload on the stage's netlist and then stops at extraction, which needs routed nets,
+# so the estimate takes the activity of that simulation.
+D0_TRIAL_STAGE ?= 3_place
+d0_trial = $(D0_DIR)/checks/rb_slice_$(D0_TRIAL_STAGE)
+.PHONY: d0-trial-slice
+d0-trial-slice: c1-sources
+	mkdir -p $(D0_DIR)/checks
+	sed -e 's|^def = "build/d0/rb_slice/final.def"|def = "build/d0/rb_slice/$(D0_TRIAL_STAGE).def"|' -e '/^gds = /d' \
+		-e 's|^name = "rb_slice-d0"|name = "rb_slice-d0-trial"|' signoff/rb_slice_d0.toml > $(d0_trial).toml
+	grep -q '^def = "build/d0/rb_slice/$(D0_TRIAL_STAGE).def"' $(d0_trial).toml
+	-$(SIGNOFF) run $(d0_trial).toml --only power -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-d0-trial > $(d0_trial)_power.log 2>&1
+	test -s $(BUILD_DIR)/signoff/rb_slice-d0-trial/activity/activity.tcl
+	LEVEL=rb_slice STAGE=$(D0_TRIAL_STAGE) BUILD_DIR=$(D0_DIR) PROJECT_DIR=$(PROJECT_DIR) STEPPING=d0 \
+		$(PNR_RUN) $(PROJECT_DIR)/flow/unit_paths.tcl > $(d0_trial)_units.log 2>&1 || (tail -20 $(d0_trial)_units.log; false)
+	LEVEL=rb_slice STAGE=$(D0_TRIAL_STAGE) BUILD_DIR=$(D0_DIR) PROJECT_DIR=$(PROJECT_DIR) STEPPING=d0 \
+		ACTIVITY=$(BUILD_DIR)/signoff/rb_slice-d0-trial/activity/activity.tcl \
+		$(PNR_RUN) $(PROJECT_DIR)/flow/power_estimate.tcl > $(d0_trial)_estimate.log 2>&1 || (tail -20 $(d0_trial)_estimate.log; false)
+	cat $(D0_DIR)/rb_slice/$(D0_TRIAL_STAGE)_unit_paths.txt $(D0_DIR)/rb_slice/$(D0_TRIAL_STAGE)_power.txt

@@ -38,4 +38,17 @@ foreach unit $units($level) {
         [get_property $setup slack] [get_property $hold slack] \
         [get_full_name [get_property $setup endpoint]]]
 }
+
+# clock gate enables, which close against the gate's own early clock
+set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical *] -filter "lib_pin_name==ENA"]
+if {[llength $enables]} {
+    set setup [lindex [find_timing_paths -path_delay max -to $enables -group_path_count 1] 0]
+    set hold [lindex [find_timing_paths -path_delay min -to $enables -group_path_count 1] 0]
+    if {$setup eq "" || $hold eq ""} {
+        error "unit paths: no timed path ends at a clock gate enable"
+    }
+    puts $out [format "%s %d %.1f %.1f %s %s" gate_enables [llength $enables] \
+        [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $setup endpoint]] [get_full_name [get_property $setup startpoint]]]
+}
 close $out
