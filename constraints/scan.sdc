@@ -15,10 +15,13 @@ if {$mode eq "shift"} {
     if {[llength $test_mode_port]} {
         set_case_analysis 0 $test_mode_port
     }
-} elseif {[llength $test_mode_port]} {
+} elseif {[llength $test_mode_port] && $stepping ne "d0"} {
     # the layout mode is func with scan_en free, so that its tree and the shift paths are timed
     set_case_analysis 0 $test_mode_port
 }
+# From d0 on the layout mode leaves test_mode free as well. Held at 0, it hid the bypass
+# from rst_n to the top's registers from hold repair, and the first d0 top held
+# u_collect.closing_q at -5.2 ps in shift at FF.
 
 # scan ports, on the west edge
 source /opt/signoff/sdc.tcl
