@@ -253,3 +253,39 @@ The plan of C0 and C1 was reviewed against the requirements and release 1.1's so
      - high
      - Only the changed nets are routed. Every other net is held as special wiring and spliced back into the DEF. C1's slice is timed flat with C0's top before the top's ECO.
      - ``nets_rerouted`` of ``[frozen]`` (22 and 32), ``make c1-gds-layers`` (base layers unchanged) in run 021's record, ``make c1-flat-timing-slice`` (the C1 slice flat in C0's top, before the top's ECO), and the whole runs of ``rb_slice-c1`` and ``monza_rb-c1`` (run 021).
+
+Stepping D0
+-----------
+
+The plan of D0 was reviewed against the requirements, the whole plan, release 1.2's sources and records and the sign-off command's help, for ordinary operation, for reset, scan and the power measurement, and against the power, area and timing budgets, before any RTL of D0 was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With only a goal on ``power_mw``, a configuration could measure power on another bench run (``test=latency``), in shift mode (about 16 mW a slice), over the bench's quiet last 40 cycles (C1's ungated slice then reads 29.5 mW) or with the top's ``macro_mw.rb_slice = 0``, and meet the goal with nothing gated.
+     - high
+     - The locked limits fix ``power.mode = "func"``, ``power.corner = "TT"``, ``power.workload = "test=workload"`` and ``power.from_ns = 0``, and set a goal of at least 3,700 ns on ``workload_ns``. ``to_ns`` and the top's ``macro_mw`` stay unset, and the record compares ``workload_ns`` and ``workload_energy_nj`` with C1's.
+     - The power and goals items of ``rb_slice-d0`` and ``monza_rb-d0`` (run 023), which name the run, mode and corner; C1's figures in run 022's breakdown and beside D0's in run 023.
+   * - D2
+     - ``signoff lock`` compares ``tb/`` and ``eco/c1/tb.patch``, but D0's design files could name a bench copy that D0's own patch edits. A hunk that idles the workload for 9,600 cycles after its last descriptor keeps 7,979 descriptors a kcycle and brings C1's ungated slice to about 31.0 mW.
+     - medium
+     - D0's design files name C1's patched bench under ``build/c1``, which is made from locked files alone. D0's patch touches ``rtl/`` alone, and ``make d0-sources`` fails on any other hunk before it applies a patch.
+     - ``signoff lock`` in every run; ``scripts/check_patch.py`` on ``tests/cases/d0_patch_bad/rtl.patch`` (a testbench hunk) in ``make check-bad-inputs``.
+   * - D3
+     - C1 loads the forwarding copies (``write_older_data``, ``write_oldest_data`` and their entry, 135 registers a bank) at every edge, and D0 gates them on their stage's valid. A register-paired proof of D0 against C1 finds a cycle with the valid low and other data, and reports them different, although no reader selects them before they load.
+     - medium
+     - D0 is compared with C1 by C1's cone method: ``eco/d0/narrowed.txt`` lists the registers whose load condition narrows, the rest are proved equal with those cut, and each listed group is shown to be read only after it loads, by a bounded proof and by lockstep simulation of D0 and C1 at every output.
+     - ``make d0-cone-slice d0-cone-top`` and ``d0-cone-bad``; ``make d0-lockstep`` (C1's bench on both RTL sets, and random stimulus at the slice) and ``d0-lockstep-bad``; ``make d0-bounded``.
+   * - D4
+     - The block's 260.4 mW is eight slices at 32.0 mW and 4.4 mW of the top's own, and C1's top draws 4.376 mW. With every slice at 32.0 mW, a top at 4.41 mW fails the block while each slice passes.
+     - low
+     - The slices aim at 31.9 mW or less, and the top's own power may not grow.
+     - The power of ``rb_slice-d0`` and ``monza_rb-d0`` and the top's own share (run 023).
+
+The reviewer also estimated, from the RTL and the workload, that the bank queues, the FIFO side fields, the occupancy bits and the forwarding copies stop about 4,300 flip-flop clocks a cycle, 3.7 to 5.5 mW a slice against the 3.6 mW that the goal needs. Run 022 measured 6.1 mW for the same groups once the leaf buffers are counted, and D0 gates the queues, the loop stages and the side fields, which run 023 measures at 6.3 mW less for the slice.

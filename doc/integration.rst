@@ -252,10 +252,49 @@ C1 changes two things that the chip sees:
 
 Every other figure of *Monza-RB interface* holds for both steppings, latency and throughput included. C0's scan chains carry the spare flip-flops, so each of the 32 chains through the slices holds 2,115 flip-flops and each of the top's own four 1,764, and a load takes 2,115 edges; C1 keeps C0's chains, their order and their inversion (``scan/`` in each hand-off folder). The spare cells that later ECOs can use are listed island by island in the spare map (``doc/spare_map.rst``, which ``make spare-map`` writes with ``scripts/spare_map.py`` from the routed C0 layouts and C1's spare lists), with the cells that C1 has taken. Every standard cell of C0 has two islands within 25 um (``make c0-check-spares-slice c0-check-spares-top``).
 
+Stepping D0
+-----------
+
+D0 is the next base-layer stepping, with C1's function and C0's outline, pins, pin layers, pin order and macro places, so the chip places it where C0 and C1 stand, on the same bump map (``make d0-dropin`` against C0's LEF and DEF). Everything that C1 changed for the PE clusters and for ``status_flags`` holds for D0 too: 32 descriptor credits after every reset, and an accepted configuration beat clears the flags. Latency and throughput are those of *Monza-RB interface*. D0 gates the slice's clock inside, so it draws less power and its scan chains are its own: each of the 32 chains through the slices holds 2,115 or 2,116 flip-flops and each of the top's four 1,764 (``scan/`` in its hand-off folder). Its spare islands stand as in C0, with every spare free.
+
+.. list-table:: workload power at TT by stepping, mW (estimates, on the SRAMs' typical Liberty and fixed allowance)
+   :header-rows: 1
+
+   * - stepping
+     - slice
+     - top's own
+     - block
+     - run
+   * - A0, B0
+     - 35.9
+     - 3.98
+     - 290.9
+     - 017, 018
+   * - 1 GHz grade
+     - 39.9
+     - 4.86
+     - 324.0
+     - 019
+   * - C0
+     - 35.6
+     - 4.38
+     - 289.3
+     - 020
+   * - C1
+     - 35.6
+     - 4.38
+     - 289.3
+     - 021
+   * - D0
+     - 29.4
+     - 4.45
+     - 239.3
+     - 023
+
 Deliverables
 ------------
 
-``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``, and ``make handoff-d0`` D0's into ``build/handoff/d0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +312,7 @@ Deliverables
    * - ``spef/``
      - ``<level>_nominal_rc.spef``, the one extraction of each level. The kit has a single RC rule set, and sign-off used the same parasitics at SS, TT and FF. The top's leaves the slices out, so a flat run reads the slice's at each ``u_slice<n>``
    * - ``sdc/``
-     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0`` or ``c1``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
+     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0``, ``c1`` or ``d0``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
    * - ``scan/``
      - the order of every chain of each level
    * - ``signoff/``

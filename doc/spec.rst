@@ -789,3 +789,92 @@ C1 changes the function in two places, as *Monza-RB interface* states: each slic
      - ``(config_taken ? 0 : flags_q) | flag_set``, with ``config_taken = accept & (state_q == IDLE) & s_axis_ptr_tuser``
 
 The change is made on C0's routed databases as a scripted metal-only ECO. Every C0 cell, spare or not, keeps its master and place, fill included, and no cell is added or removed. Only the changed nets are routed, and every other net keeps its wires. Hold on a changed path is fixed with spare buffers only. Since the slice's pins do not move, the top's C1 is its own ECO on the C1 slice's views, once C1's slice has been timed flat with C0's top.
+
+Stepping D0
+-----------
+
+D0 is the base-layer stepping after C1. It carries C1's function, C0's limits, outline, pins, pin order, macro places and spare islands, and gates the slice's clock wherever a group of registers loads on one condition, so that a slice draws at most 32.0 mW and the block at most 260.4 mW on the workload at TT, 10% under C1. ``STEPPING = d0`` selects C0's settings, and D0 builds under ``build/d0`` and is signed off as ``rb_slice-d0`` and ``monza_rb-d0``. Its RTL is the released RTL with ``eco/c1/rtl.patch`` and then ``eco/d0/rtl.patch`` applied to a copy by ``make d0-sources``, which refuses a D0 patch with a hunk outside ``rtl/``. D0's design files name C1's patched testbench under ``build/c1``, so D0 runs exactly C1's bench. The top's RTL is C1's.
+
+Slice clock gates
+~~~~~~~~~~~~~~~~~
+
+Each gated group sits behind its own ``rb_clock_gate``, which is transparent while ``scan_en`` is high, and has lost its hold multiplexer. Every enable comes from registers through at most a comparator and a gate, and none comes from the cutter's offset loop or from the merge loop's adder. The load share is the share of the workload's clock edges with the enable high, from the activity of sign-off's power run, and the saving is the group's flip-flop power and the clock buffers below it, C1's less D0's, in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (each merge bank)
+     - registers
+     - gates
+     - enable
+     - load share
+     - saving, 3 banks
+   * - partial queue entries
+     - ``g_part[e].row_q``, ``value_q``, ``entry_q``, ``tag_q`` (75 bits each)
+     - 8
+     - ``part_valid && part_write == e``
+     - 4.2%
+     - 2.27 mW
+   * - close queue entries
+     - ``g_close[e].row_q``, ``entry_q``, ``tag_q``, ``count_q`` (71 bits each)
+     - 4
+     - ``close_valid && close_write == e``
+     - 1.3%
+     - 1.22 mW
+   * - done queue entries
+     - ``g_done[e].row_q``, ``sum_q`` (64 bits each)
+     - 4
+     - ``done_push && done_write == e``
+     - 1.3%
+     - 1.05 mW
+   * - issue register
+     - ``issue_part``, ``issue_close``, ``issue_entry``, ``issue_tag``, ``issue_row``, ``issue_value``, ``issue_addend`` (105 bits)
+     - 1
+     - ``part_head || close_head``
+     - 67.8%
+     - 0.08 mW
+   * - read stage
+     - ``read_*`` (105 bits)
+     - 1
+     - ``issue_valid``
+     - 39.2%
+     - 0.24 mW
+   * - add stage
+     - ``stored``, ``add_*`` (169 bits)
+     - 1
+     - ``read_valid``
+     - 39.2%
+     - 0.40 mW
+   * - finish stage and the adder's first stage
+     - ``finish_*``, ``u_add.*_q`` (138 bits)
+     - 1
+     - ``add_valid``
+     - 39.2%
+     - 0.37 mW
+   * - write-back register
+     - ``write_entry``, ``write_data`` (71 bits)
+     - 1
+     - ``finish_valid``
+     - 39.2%
+     - 0.21 mW
+   * - forwarding copies
+     - ``write_older_entry``, ``write_older_data`` (71 bits); ``write_oldest_data`` (64 bits)
+     - 2
+     - ``write_valid``; ``write_older_valid``
+     - 39.2%
+     - 0.38 mW
+   * - FIFO side fields (``u_fifo``, one gate an entry)
+     - ``g_side[e].header_q``, ``end_q``, ``lanes_q`` (5 bits each, 64 entries)
+     - 64
+     - ``write_valid && write_pointer[5:0] == e``
+     - 0.04%
+     - 0.48 mW
+
+The 133 gates gate 5,909 of the slice's 8,461 flip-flops and draw 0.07 mW. A loop stage or forwarding copy may hold a stale value while its stage is empty, because every reader selects it only behind the valid that loaded it: the read stage takes the issue register only after an issue, a forwarding select needs the matching write valid, and the done and free outputs follow ``finish_valid``. ``eco/d0/narrowed.txt`` lists these registers with their C1 names and enables.
+
+Registers that stay clocked at every edge are the pointers, counters and valids, the cutter's running offset and chunk registers, the descriptor sequencer (``u_seq.pe_desc_data`` loads on 87% of the edges, and the 384 ``u_seq.occupied`` bits load on as many conditions), the merge intake's lanes, which load on most edges, the slice's input register ``u_in.beat_data``, which is a port register, and ``u_diff``'s lengths and prefix sums. The last load on 2.3% of the edges, but their load condition comes from the cutter's ready in the same cycle, inside the offset loop, and the slice meets its goal without them.
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder treats each gate as a node of the tree and balances the gated leaves against the ungated ones, with the SRAM gates' lead of 60 ps kept as in C0. The gated groups are spread over their banks (a loop stage's registers span up to 109 um of the slice's 190 um), so the slice's tree has about twice C0's clock buffers, 1,007 against 488, and reaches the registers 50 ps later. The early split of gated and ungated branches leaves less common clock path, so hold repair at 10 ps took 6.8% of the slice's cell area against C0's 2.6%. Both stay within the 10% that the specification allows.
