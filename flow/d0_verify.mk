@@ -181,3 +181,48 @@ d0-cone-bad: $(d0_verify_sources) | $(C1_DIR)/rb_slice/synth.v
 	grep -q '^cone_diff: differs: g_bank\[[0-9]\]\.u_bank\.forward_older$$' $(D0_CONE_BAD)/cone.log
 	test "$$(sed 's/\[[0-9]*\]/[*]/' $(D0_CONE_BAD)/cone/differs.txt | sort -u)" = 'g_bank[*].u_bank.forward_older'
 	@echo "d0 cone fails on the bad input at $$(wc -l < $(D0_CONE_BAD)/cone/differs.txt) points: $$(tr '\n' ' ' < $(D0_CONE_BAD)/cone/differs.txt)"
+
+# bounded proof, with the open formal tools since the equivalence checker has no bounded
+# mode: each unit of the slice that holds listed registers, c1's and d0's copies from reset
+# on the same free inputs, every output equal at every step (tests/d0/bounded.txt)
+D0_BOUNDED = $(D0_VERIFY)/bounded
+D0_BOUNDED_CYCLES ?= 32
+d0_verify_bounded_inputs = $(D0_NARROWED) $(PROJECT_DIR)/tests/d0/bounded.txt $(PROJECT_DIR)/tests/d0/formal_models.sv \
+	$(PROJECT_DIR)/scripts/d0_bounded.py
+
+# SOURCES OUT: the proofs of every unit, one at a time
+define d0_verify_bounded
+	rm -rf $(2)
+	python3 $(PROJECT_DIR)/scripts/d0_bounded.py write $(D0_NARROWED) $(1) $(PROJECT_DIR)/tests/d0/bounded.txt $(2) \
+		--models $(PROJECT_DIR)/tests/d0/formal_models.sv --depth $(D0_BOUNDED_CYCLES)
+	set -e; for unit in $(2)/*/; do \
+		name=$$(basename $$unit); \
+		(cd $$unit && sby -f $$name.sby > sby.log 2>&1) || true; \
+		grep 'summary\|DONE' $$unit/sby.log | tail -3; \
+	done
+endef
+
+.PHONY: d0-bounded
+d0-bounded: $(D0_LOCKSTEP)/sources/rb_slice_lockstep.sv $(d0_verify_bounded_inputs)
+	$(call d0_verify_bounded,$(D0_LOCKSTEP)/sources,$(D0_BOUNDED))
+	python3 $(PROJECT_DIR)/scripts/d0_bounded.py verdict $(D0_BOUNDED)
+
+# bad input: the lockstep's bad d0, whose issue gate misses a close alone, must fail the
+# bank's bounded proof on one of its outputs
+D0_BOUNDED_BAD = $(D0_VERIFY)/bounded_bad
+
+.PHONY: d0-bounded-bad
+d0-bounded-bad: $(d0_verify_sources) $(d0_verify_bounded_inputs) $(PROJECT_DIR)/tests/cases/d0_lockstep_bad/make_rtl.py \
+		| $(C1_DIR)/sources.done
+	$(call d0_verify_need_rtl,$(D0_RTL))
+	rm -rf $(D0_BOUNDED_BAD)
+	python3 $(PROJECT_DIR)/tests/cases/d0_lockstep_bad/make_rtl.py $(D0_RTL) $(D0_BOUNDED_BAD)/rtl
+	python3 $(PROJECT_DIR)/scripts/d0_lockstep.py sources $(d0_verify_design) $(D0_BOUNDED_BAD)/rtl $(D0_C1_RTL) \
+		$(D0_BOUNDED_BAD)/sources
+	$(call d0_verify_bounded,$(D0_BOUNDED_BAD)/sources,$(D0_BOUNDED_BAD)/proofs)
+	! python3 $(PROJECT_DIR)/scripts/d0_bounded.py verdict $(D0_BOUNDED_BAD)/proofs > $(D0_BOUNDED_BAD)/verdict.log 2>&1
+	cat $(D0_BOUNDED_BAD)/verdict.log
+	grep -q '^d0_bounded: rb_merge_bank: FAIL' $(D0_BOUNDED_BAD)/verdict.log
+	grep -q '^d0_bounded: rb_ptr_fifo: PASS' $(D0_BOUNDED_BAD)/verdict.log
+	line=$$(sed -n 's/.*failed assertion .*bounded_rb_merge_bank\.sv:\([0-9]*\)\..*/\1/p' $(D0_BOUNDED_BAD)/proofs/rb_merge_bank/sby.log | head -1); \
+		test -n "$$line" && echo "d0 bounded fails on the bad input: $$(sed -n "$${line}p" $(D0_BOUNDED_BAD)/proofs/rb_merge_bank/bounded_rb_merge_bank.sv | sed 's/^ *//')"

@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
 
-// Random stimulus for one rb_slice, whose wrapper compares the two steppings. With
-// +mode=random every input is drawn afresh each cycle. With +mode=handshake the bench keeps
-// to the rules of the spine, the partial port and both kinds of credit, opens the spine
-// only once the slice is idle, as the top does after reset and between ranges, and answers
-// every descriptor's split rows with partials, so that rows merge and complete.
 module slice_random_tb;
 
   localparam realtime PERIOD = 1.176ns;
@@ -199,6 +194,8 @@ module slice_random_tb;
     return data;
   endfunction
 
+  // the top's side of the spine, results and descriptor credits, and the PE cluster's side
+  // of the partial port, answering each descriptor's split rows
   function automatic void drive_handshake(int now);
     if (seen_sp_credit) fifo_credits++;
     if (seen_res_valid) results_owed++;
