@@ -870,7 +870,7 @@ Each gated group sits behind its own ``rb_clock_gate``, which is transparent whi
      - 0.04%
      - 0.48 mW
 
-The 133 gates gate 5,909 of the slice's 8,461 flip-flops and draw 0.07 mW. A loop stage or forwarding copy may hold a stale value while its stage is empty, because every reader selects it only behind the valid that loaded it: the read stage takes the issue register only after an issue, a forwarding select needs the matching write valid, and the done and free outputs follow ``finish_valid``. ``eco/d0/narrowed.txt`` lists these registers with their C1 names and enables.
+The 133 gates gate 5,909 of the slice's 8,461 flip-flops and draw 0.07 mW. A loop stage or forwarding copy may hold a stale value while its stage is empty, because every reader selects it only behind the valid that loaded it: the read stage takes the issue register only after an issue, a forwarding select needs the matching write valid, and the done and free outputs follow ``finish_valid``. ``eco/d0/narrowed.txt`` lists these registers with their C1 names and enables. The bank's four forwarding selects (``forward_write`` to ``forward_none``) still load at every edge, but they compare the held ``read_entry``, so they can differ from C1's while the add stage is empty, where nothing reads them.
 
 Registers that stay clocked at every edge are the pointers, counters and valids, the cutter's running offset and chunk registers, the descriptor sequencer (``u_seq.pe_desc_data`` loads on 87% of the edges, and the 384 ``u_seq.occupied`` bits load on as many conditions), the merge intake's lanes, which load on most edges, the slice's input register ``u_in.beat_data``, which is a port register, and ``u_diff``'s lengths and prefix sums. The last load on 2.3% of the edges, but their load condition comes from the cutter's ready in the same cycle, inside the offset loop, and the slice meets its goal without them.
 

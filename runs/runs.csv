@@ -30,3 +30,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,monza_rb,final,0.1211,0.000,0.0068,0,0,4428.1,C0 on the run 020 slice views: 87 spare islands; hold fixes off the input nets; PE buffers fixed
 021,rb_slice,eco,0.0979,0.000,0.0075,0,0,6308.1,C1 metal-only ECO on C0: 9 spare gates and a tie of islands 39 50 and 28; 22 nets rerouted; no cell added or moved
 021,monza_rb,eco,0.0939,0.000,0.0068,0,0,4428.1,C1 on the C1 slice views: 11 spare gates of islands 21 to 28; 32 nets rerouted; worst setup now s_axis_ptr_tuser to u_ingress.flags_q[4]
+023,rb_slice,trial,0.0868,0.000,0.0128,0,,5420.8,D0 placed with 55 spare islands: 48.0% (47.4% without); clock gate enables +227.8 ps; 27.1 mW estimated without a tree
+023,rb_slice,grt,0.0412,0.000,0.0147,0,,5957.3,D0 after the tree: 1007 clock buffers against C0's 488; hold buffers 6.5% of cell area
+023,rb_slice,final,0.0565,0.000,0.0056,0,0,5976.1,D0: 133 clock gates over 5909 flip-flops; 29.35 mW on the workload at TT against C1's 35.62
+023,monza_rb,final,0.0810,0.000,0.0044,0,0,4409.4,D0 top on the D0 slice views; layout mode times the rst_n bypass (the first top held u_collect.closing_q at -6.3 ps in shift at FF); block 239.3 mW

@@ -104,6 +104,32 @@ monza_rb-c1,setup_slack_ns,0.093895
 monza_rb-c1,synth_cells,15500
 monza_rb-c1,timed_endpoints,36529
 monza_rb-c1,wire_length_um,361625
+monza_rb-d0,bench_cycles,3206
+monza_rb-d0,bench_descriptors_per_kcycle,7979
+monza_rb-d0,bench_heavy_descriptors_per_kcycle,6378
+monza_rb-d0,bench_light24_descriptors_per_kcycle,2806
+monza_rb-d0,bench_light5_descriptors_per_kcycle,2223
+monza_rb-d0,bench_light_entries_reached,2048
+monza_rb-d0,bench_light_mixed_descriptors_per_kcycle,2724
+monza_rb-d0,bench_records288_per_kcycle,1686
+monza_rb-d0,bench_records450_per_kcycle,1101
+monza_rb-d0,bench_rows15_descriptors_per_kcycle,2159
+monza_rb-d0,bench_rows20444_descriptors_per_kcycle,3559
+monza_rb-d0,bench_rows288_descriptors_per_kcycle,7977
+monza_rb-d0,bench_rows450_descriptors_per_kcycle,7985
+monza_rb-d0,cell_area_um2,4409.37
+monza_rb-d0,core_area_um2,157466
+monza_rb-d0,die_area_um2,158479
+monza_rb-d0,excepted_endpoints,4
+monza_rb-d0,exceptions,6
+monza_rb-d0,hold_slack_ns,0.004414
+monza_rb-d0,max_delays_ns,0.586
+monza_rb-d0,period_ns,1.176
+monza_rb-d0,power_mw,239.262
+monza_rb-d0,setup_slack_ns,0.081013
+monza_rb-d0,synth_cells,15428
+monza_rb-d0,timed_endpoints,36529
+monza_rb-d0,wire_length_um,361606
 monza_rb-g1000,bench_cycles,3206
 monza_rb-g1000,bench_descriptors_per_kcycle,7979
 monza_rb-g1000,bench_heavy_descriptors_per_kcycle,6290
@@ -231,6 +257,31 @@ rb_slice-c1,setup_slack_ns,0.097877
 rb_slice-c1,synth_cells,34442
 rb_slice-c1,timed_endpoints,35204
 rb_slice-c1,wire_length_um,238150
+rb_slice-d0,bench_cycles,3206
+rb_slice-d0,bench_descriptors_per_kcycle,7979
+rb_slice-d0,bench_heavy_descriptors_per_kcycle,6378
+rb_slice-d0,bench_light24_descriptors_per_kcycle,2806
+rb_slice-d0,bench_light5_descriptors_per_kcycle,2223
+rb_slice-d0,bench_light_entries_reached,2048
+rb_slice-d0,bench_light_mixed_descriptors_per_kcycle,2724
+rb_slice-d0,bench_records288_per_kcycle,1686
+rb_slice-d0,bench_records450_per_kcycle,1101
+rb_slice-d0,bench_rows15_descriptors_per_kcycle,2159
+rb_slice-d0,bench_rows20444_descriptors_per_kcycle,3559
+rb_slice-d0,bench_rows288_descriptors_per_kcycle,7977
+rb_slice-d0,bench_rows450_descriptors_per_kcycle,7985
+rb_slice-d0,cell_area_um2,5976.11
+rb_slice-d0,core_area_um2,15152.4
+rb_slice-d0,die_area_um2,15444.6
+rb_slice-d0,excepted_endpoints,0
+rb_slice-d0,exceptions,2
+rb_slice-d0,hold_slack_ns,0.005613
+rb_slice-d0,period_ns,1.176
+rb_slice-d0,power_mw,29.3519
+rb_slice-d0,setup_slack_ns,0.056452
+rb_slice-d0,synth_cells,27110
+rb_slice-d0,timed_endpoints,35472
+rb_slice-d0,wire_length_um,224508
 rb_slice-g1000,bench_cycles,3206
 rb_slice-g1000,bench_descriptors_per_kcycle,7979
 rb_slice-g1000,bench_heavy_descriptors_per_kcycle,6290
