@@ -142,3 +142,30 @@ d0-trial-slice: c1-sources
 		ACTIVITY=$(BUILD_DIR)/signoff/rb_slice-d0-trial/activity/activity.tcl \
 		$(PNR_RUN) $(PROJECT_DIR)/flow/power_estimate.tcl > $(d0_trial)_estimate.log 2>&1 || (tail -20 $(d0_trial)_estimate.log; false)
 	cat $(D0_DIR)/rb_slice/$(D0_TRIAL_STAGE)_unit_paths.txt $(D0_DIR)/rb_slice/$(D0_TRIAL_STAGE)_power.txt
+
+# The paths behind d0-check-views' misses, on the routed levels and their views: the
+# slice's pe_part_valid through a full adder's CON to SN arc, reported again with that arc
+# taken out, a port that reads the clock pin's wire alone, the same port on C0's slice, and
+# the top's scan inputs with their port wires. Nothing is judged here; it writes reports.
+D0_VIEW_PATH_ARC = _43899_ CON SN
+d0_view_paths = $(D0_DIR)/checks/view_paths
+.PHONY: d0-view-paths
+d0-view-paths:
+	rm -rf $(d0_view_paths)
+	mkdir -p $(d0_view_paths)
+	set -e; for corner in SS FF; do for side in layout liberty; do \
+		VIEW_CHECK_OUT=$(d0_view_paths) VIEW_PATHS=$(PROJECT_DIR)/flow/view_paths.tcl VIEW_PATH_PORTS="pe_part_valid pe_part_data[8]" \
+		VIEW_PATH_DISABLE="$(D0_VIEW_PATH_ARC)" SIGNOFF_MODE=layout CORNER_VIEW=$$corner VIEW_SIDE=$$side VIEW_BUDGETS=clock_port STEPPING=d0 \
+		LEVEL=rb_slice STAGE=6_final BUILD_DIR=$(D0_DIR) PROJECT_DIR=$(PROJECT_DIR) $(PNR_RUN) $(PROJECT_DIR)/flow/view_check.tcl \
+			> $(d0_view_paths)/rb_slice_$${side}_$$corner.log 2>&1 || (tail -20 $(d0_view_paths)/rb_slice_$${side}_$$corner.log; false); \
+		VIEW_CHECK_OUT=$(d0_view_paths) VIEW_PATHS=$(PROJECT_DIR)/flow/view_paths.tcl VIEW_PATH_PORTS="pe_part_data[8]" \
+		SIGNOFF_MODE=layout CORNER_VIEW=$$corner VIEW_SIDE=$$side VIEW_BUDGETS=clock_port STEPPING=c0 \
+		LEVEL=rb_slice STAGE=6_final BUILD_DIR=$(C0_DIR) PROJECT_DIR=$(PROJECT_DIR) $(PNR_RUN) $(PROJECT_DIR)/flow/view_check.tcl \
+			> $(d0_view_paths)/rb_slice_c0_$${side}_$$corner.log 2>&1 || (tail -20 $(d0_view_paths)/rb_slice_c0_$${side}_$$corner.log; false); \
+		VIEW_CHECK_OUT=$(d0_view_paths) VIEW_PATHS=$(PROJECT_DIR)/flow/view_paths.tcl VIEW_PATH_DELAY=min \
+		VIEW_PATH_PORTS="scan_in[15] scan_in[20] scan_in[21] scan_in[3]" \
+		SIGNOFF_MODE=layout CORNER_VIEW=$$corner VIEW_SIDE=$$side VIEW_BUDGETS=clock_port STEPPING=d0 \
+		LEVEL=monza_rb STAGE=6_final BUILD_DIR=$(D0_DIR) PROJECT_DIR=$(PROJECT_DIR) $(PNR_RUN) $(PROJECT_DIR)/flow/view_check.tcl \
+			> $(d0_view_paths)/monza_rb_$${side}_$$corner.log 2>&1 || (tail -20 $(d0_view_paths)/monza_rb_$${side}_$$corner.log; false); \
+	done; done
+	grep -h "^view paths:" $(d0_view_paths)/*.log

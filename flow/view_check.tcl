@@ -11,6 +11,9 @@ if {[info exists ::env(STEPPING)]} {
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 set tag [string tolower $corner]
 set out $build/checks/views
+if {[info exists ::env(VIEW_CHECK_OUT)]} {
+    set out $::env(VIEW_CHECK_OUT)
+}
 file mkdir $out
 set budgets $::env(VIEW_BUDGETS)
 set name ${level}_${side}_${budgets}_${mode}_$tag
@@ -186,3 +189,8 @@ foreach port_name [lsort [dict keys $ports]] {
     }
 }
 close $figures
+
+# a script of paths to report on the same timing, when asked for (flow/view_paths.tcl)
+if {[info exists ::env(VIEW_PATHS)]} {
+    source $::env(VIEW_PATHS)
+}
