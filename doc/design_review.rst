@@ -286,6 +286,6 @@ The plan of D0 was reviewed against the requirements, the whole plan, release 1.
      - The block's 260.4 mW is eight slices at 32.0 mW and 4.4 mW of the top's own, and C1's top draws 4.376 mW. With every slice at 32.0 mW, a top at 4.41 mW fails the block while each slice passes.
      - low
      - The slices aim at 31.9 mW or less, and the top's own power may not grow.
-     - The power of ``rb_slice-d0`` and ``monza_rb-d0`` and the top's own share (run 023).
+     - The power of ``rb_slice-d0`` and ``monza_rb-d0`` and the top's own share (run 023): the slice's 29.35 mW meets the aim, and the top's own 4.447 mW misses it by 0.071 mW, which stays open as ``d0_top_power`` in the pending list.
 
 The reviewer also estimated, from the RTL and the workload, that the bank queues, the FIFO side fields, the occupancy bits and the forwarding copies stop about 4,300 flip-flop clocks a cycle, 3.7 to 5.5 mW a slice against the 3.6 mW that the goal needs. Run 022 measured 6.1 mW for the same groups once the leaf buffers are counted, and D0 gates the queues, the loop stages and the side fields, which run 023 measures at 6.3 mW less for the slice.

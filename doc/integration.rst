@@ -257,6 +257,8 @@ Stepping D0
 
 D0 is the next base-layer stepping, with C1's function and C0's outline, pins, pin layers, pin order and macro places, so the chip places it where C0 and C1 stand, on the same bump map (``make d0-dropin`` against C0's LEF and DEF). Everything that C1 changed for the PE clusters and for ``status_flags`` holds for D0 too: 32 descriptor credits after every reset, and an accepted configuration beat clears the flags. Latency and throughput are those of *Monza-RB interface*. D0 gates the slice's clock inside, so it draws less power and its scan chains are its own: each of the 32 chains through the slices holds 2,115 or 2,116 flip-flops and each of the top's four 1,764 (``scan/`` in its hand-off folder). Its spare islands stand as in C0, with every spare free.
 
+D0's block views read the hold of ``scan_in[15]``, ``scan_in[20]`` and ``scan_in[21]`` 1.16 to 1.19 ps better than the routed block at SS and FF, since those ports keep 6.1 to 6.9 fF of wire ahead of their input buffers, which a view holds only as pin capacitance; every other port of the block's views is within 1.0 ps (``make d0-check-views``, run 024). The chip should keep 1.2 ps of hold margin at those three scan inputs, or time them on the routed block.
+
 .. list-table:: workload power at TT by stepping, mW (estimates, on the SRAMs' typical Liberty and fixed allowance)
    :header-rows: 1
 

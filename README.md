@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 ## Status
 
-**Release 1.3 is not declared yet.** Stepping D0, C1's function with the slice's clock gated, is signed off: `rb_slice-d0` and `monza_rb-d0` passed whole sign-off runs with `--record` and with `--release` (run 023), with the power goals met, on layouts of commit `81306ea`. From that commit D0, and C1 with C0, rebuilt in clean clones and matched their manifests in all 16 files; the rebuild checks of A0, B0 and the grade from it were not run (`rebuild_a0_b0_g1000`), nor `make handoff-d0`. A0, B0, the grade, C0 and C1 stand as released in 1.2. What stays open is in [signoff/pending](signoff/pending) and under "Open" below.
+**Release 1.3 is declared at commit `f2217e3`.** Stepping D0, C1's function with the slice's clock gated, is signed off: `rb_slice-d0` and `monza_rb-d0` passed whole sign-off runs with `--record` and with `--release` (run 023), with the power goals met. From commit `f2217e3`, A0, B0, the grade, C0, C1 and D0 each rebuilt in a clean clone and matched their manifests in all 16 files (run 024), and `make handoff-d0` and `make d0-limits` passed. The commits after it change the README, the documents in `doc/`, the records in `runs/`, the pending list and a report of paths (`make d0-view-paths`), none of which a layout reads. A0, B0, the grade, C0 and C1 stand as released in 1.2. What stays open is in [signoff/pending](signoff/pending) and under "Open" below.
 
 **Stepping D0** ([runs/022-power-breakdown.rst](runs/022-power-breakdown.rst), [runs/023-d0.rst](runs/023-d0.rst)) gates the merge banks' queue entries and loop stages and the FIFO's side fields behind 133 clock gates, which stop 5,909 of the slice's 8,461 flip-flops in most cycles (the specification's *Stepping D0*). On the workload at TT the slice draws 29.35 mW against C1's 35.62 (goal 32.0) and the block 239.3 mW against 289.3 (goal 260.4). Its RTL is C1's with `eco/d0/rtl.patch`, applied to a copy under `build/d0`, and it runs C1's patched bench, which passes every run on D0's RTL and netlists with 100% of lines and branches. D0 is laid out afresh in C0's outline, pins, pin order and macro places with C0's spare islands (`make d0-dropin`), and its slice setup margin at SS is +56.5 ps against C0's +97.9, because the gated tree is deeper. Its RTL is shown equal to C1's outside the listed registers (`make d0-cone-slice d0-cone-top`) and in lockstep at every output (`make d0-lockstep`). The gap between flat timing and sign-off on the top's collector hold in C0 and C1 came from the layout tool's timer, which read inputs tied to one net as switching together, and flat timing now reads them as sign-off does (`tools/flat_timing_hook.tcl`).
 
@@ -16,9 +16,9 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 **Metal change C1** (run 021) gives each slice 32 descriptor credits and makes an accepted configuration beat clear `status_flags` (see [doc/interface.rst](doc/interface.rst) and the integration notes). Its RTL and testbench changes are patches in `eco/c1/`, applied to a copy under `build/c1`. The ECO (`make c1-eco-slice c1-eco-top`) compares the changed registers' cones with C0's routed netlist, maps the written rules of `eco/c1/*.eco` onto the nearest spares (10 of the slice's 715 spare cells, 11 of the top's 1,131), routes only the changed nets and splices them into C0's wires: no cell added, removed, moved or resized, 22 nets rerouted in the slice and 32 in the top, and the base layers and M1 unchanged in area (`make c1-gds-layers`; the slice's masks M2 to M6 and V1 to V5 differ, and the top's M2 to M7 and V1 to V6). The patched bench passed every run with 100% line and branch coverage and the known mutant survivors. `rb_slice-c1` and `monza_rb-c1` passed with `--record` and with `--release`, and every own check of C0 passes on C1 too, the scan shift with C0's chain lists. The spare map for later ECOs is [doc/spare_map.rst](doc/spare_map.rst).
 
-**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000` and `rebuild-check-c1` rebuilt B0 with A0, the grade, and C1 with C0, each in a clone of commit `4d83048`, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included; `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone. The commits after it change only the README, the documents in `doc/`, the records in `runs/` and the pending list.
+**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c1` and `rebuild-check-d0` rebuilt B0 with A0, the grade, C1 with C0, and D0, each in a clone of commit `f2217e3` at 8 threads, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included ([runs/024-release-1.3.rst](runs/024-release-1.3.rst)); `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone.
 
-**Open.** The mutant survivors (`mutant_survivors`, with one more in D0's top that the locked bench does not tell from the design), D0's own-check misses on its views (`d0_views`, up to 1.05 ps on 400 slice ports against 1.0 ps) and on its PE inputs in flat timing (`d0_flat_pe_inputs`), the D0 top's own power, 0.07 mW over C1's (`d0_top_power`), the rebuild checks of A0, B0 and the grade from commit `81306ea` (`rebuild_a0_b0_g1000`), the `tool:` row on a variant's limits (`b0_limits`, tried again with sign-off 1.6d and refused in the same words), and the grade's two weaknesses that C0 removes but the released grade keeps (`g1000_views`, `g1000_pe_buffers`). C0's and C1's flat timing had read the top's thinnest hold as +4.6 ps at FF on a path of the collector (`u_collect.g_slice[5].g_entry[1].entry_q[3]` to `pick_second_q[3]`), which sign-off reads at +16.3 ps; the thinnest in sign-off is +6.8 ps on the spine. With the tied-input reading of sign-off, flat timing now gives C1 +6.8 ps on the same spine path and +16.4 ps on the collector path. `make signoff`, `make release` and `make handoff` were not run whole in runs 021 and 023: D0's parts were run one by one, and the older steppings' whole runs stand from runs 017 to 021, on the layouts that their rebuild from commit `81306ea` matched.
+**Open.** The mutant survivors (`mutant_survivors`, with one more in D0's top that the locked bench does not tell from the design), D0's own-check misses on its views (`d0_views`: up to 1.06 ps on 400 slice ports against 1.0 ps, from a wire of 4 ps at SS between the slice's `clk` pin and its tree's root buffer, and 10.6 ps on `pe_part_valid` (16.2 ps on its rising edge), whose path runs through a full adder's arc from an output pin, which the view writer leaves out; run 024) and on its PE inputs in flat timing (`d0_flat_pe_inputs`), the D0 top's own power, 0.07 mW over C1's (`d0_top_power`), the `tool:` row on a variant's limits (`b0_limits`, tried again with sign-off 1.6d and refused in the same words), and the grade's two weaknesses that C0 removes but the released grade keeps (`g1000_views`, `g1000_pe_buffers`). C0's and C1's flat timing had read the top's thinnest hold as +4.6 ps at FF on a path of the collector (`u_collect.g_slice[5].g_entry[1].entry_q[3]` to `pick_second_q[3]`), which sign-off reads at +16.3 ps; the thinnest in sign-off is +6.8 ps on the spine. With the tied-input reading of sign-off, flat timing now gives C1 +6.8 ps on the same spine path and +16.4 ps on the collector path. `make signoff`, `make release` and `make handoff` were not run whole in runs 021, 023 and 024: D0's parts were run one by one, and the older steppings' whole runs stand from runs 017 to 021, on the layouts that their rebuild from commit `f2217e3` matched.
 
 | level | A0 (run 017) | B0 (run 018) | 1 GHz grade (runs 019, 021) | C0 (runs 020, 021) | C1 (run 021) | D0 (run 023) |
 |---|---|---|---|---|---|---|
@@ -44,7 +44,7 @@ The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave t
 | IR drop | slice 0.75%, top 2.25% from the bump map | slice 0.37%, top 1.43% | slice 0.37%, top 1.43% | slice 0.40%, top 1.59% | slice 0.37%, top 1.42% | slice 0.37%, top 1.42% | slice 0.37%, top 1.17% | sign-off ir |
 | power at TT, workload | D0: slice 32.0 mW, block 260.4 mW | slice 35.9 mW, block 290.9 mW | slice 35.9 mW, block 290.9 mW | slice 39.9 mW, block 324.0 mW | slice 35.6 mW, block 289.3 mW | slice 35.6 mW, block 289.3 mW | slice 29.4 mW, block 239.3 mW (goals 32.0 and 260.4) | sign-off power |
 | SLVT share | at most 25% | slice 2.5%, top 1.0% | slice 2.5%, top 1.0% | slice 5.6%, top 1.0% | slice 4.7%, top 0.8% | the same cells | slice 3.7%, top 1.0% | `scripts/check_figures.py` |
-| timing views against the routed level | | slice within 0.13 ps; block up to 1.2 ps optimistic at every port | the same | slice within 0.19 ps; block within 1.0 ps but `scan_in[15]` (1.02 ps) | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | slice 1.05 ps at FF on 400 ports, 10.6 ps on `pe_part_valid` at SS; top 1.19 ps on `scan_in[21]` (`d0_views`) | `make check-views`, `check-views-b0`, `g1000-check-views`, `c0-check-views`, `c1-check-views` |
+| timing views against the routed level | | slice within 0.13 ps; block up to 1.2 ps optimistic at every port | the same | slice within 0.19 ps; block within 1.0 ps but `scan_in[15]` (1.02 ps) | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | slice 1.02 to 1.06 ps at FF on 400 ports, 10.6 ps on `pe_part_valid` at SS; top 1.19 ps on `scan_in[21]` (`d0_views`, causes in run 024) | `make check-views`, `check-views-b0`, `g1000-check-views`, `c0-check-views`, `c1-check-views` |
 | descriptor latency | at most 13 cycles | 11 cycles on every port, asserted by the bench | same RTL | 11 cycles (11.0 ns), same RTL | same RTL | 11 cycles, asserted by the patched bench | 11 cycles, asserted by C1's bench | bench `latency` |
 | workload throughput | at least 7,600 descriptors a kcycle | 7,979 | same RTL | 7,979 | 7,979 | 7,979 | 7,979 | sign-off goal |
 | cells, synthesis | slice 52,000, top 30,000 (estimates 26,000 and 15,000) | slice 34,782, top 15,515 | same netlists | slice 34,153, top 15,499 | slice 33,843, top 15,393 | slice 34,442, top 15,500 (the patched RTL, for the cones; the layout keeps C0's cells) | slice 27,110, top 15,428 | sign-off size |
@@ -54,7 +54,7 @@ The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave t
 | bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | the same | the same | the patched bench: 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | sign-off |
 | equivalence, routed netlists | proved | both levels | both levels | both levels | both levels | both levels, against the patched RTL | both levels, against D0's RTL | sign-off equiv and rtl; `make c0-equiv-slice c0-equiv-top`, `c1-equiv-slice c1-equiv-top` |
 
-Weaknesses known: D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.05 ps better than the routed slice on 400 ports at FF (`d0_views`). In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. the B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
+Weaknesses known: D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.06 ps better than the routed slice on 400 ports at FF (`d0_views`), from the 4 ps of wire between the slice's `clk` pin and its root buffer. In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. the B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
 
 ## Building
 
@@ -91,6 +91,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make d0-lockstep`, `d0-cone-slice`, `d0-cone-top`, `d0-bounded` | D0's RTL against C1's: every output in lockstep over C1's bench runs and random stimulus, the registers outside `eco/d0/narrowed.txt` proved equal, and the listed ones read only after they load; `d0-lockstep-bad` and `d0-cone-bad` show them fail |
 | `make d0-gate-checks` | the four-state reset run with every clock gate's enable watched, and the scan shift through the gated flip-flops with each gate's test enable traced to `scan_en`, with their bad inputs |
 | `make handoff-d0` | D0's hand-off folder, as `handoff-c0` with the spare map |
+| `make d0-view-paths` | the paths behind `d0-check-views`' misses, on D0's routed levels and their views at SS and FF, with the slice's full-adder arc taken out once (`flow/view_paths.tcl`); it reports and judges nothing |
 | `make manifest-a0`, `manifest-b0`, `manifest-g1000`, `manifest-c0`, `manifest-c1`, `manifest-d0` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
 | `make rebuild-check-a0`, `rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c0`, `rebuild-check-c1`, `rebuild-check-d0` | a clone of the committed HEAD under `build/rebuild/`, whose own build folder makes the stepping's layouts and views, checked file by file against its manifest |
 
