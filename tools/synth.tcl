@@ -44,7 +44,11 @@ foreach macro $macros {
 
 # DFFHQx4 has no scan twin, so every register must be a DFFHQN that the layout swaps
 # for SDFH. Scan flops and clock gates come from the layout and the wrappers only.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+    lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # keep every register of the text under its own name and polarity, so that sign-off's
 # register-by-register comparison with the RTL can follow the netlist
@@ -65,13 +69,13 @@ read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 # The 1 GHz grade builds at high effort. On the slice that gave 82 um2 less and 61 ps more
-# than the default, which the A0 outline needs. C0, its metal change C1 and D0, which
-# keeps C0's spare islands, do the same to leave room for the spare cells.
+# than the default, which the A0 outline needs. C0, its metal change C1, D0 and E0, which
+# keep C0's spare islands, do the same to leave room for the spare cells.
 set effort {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
     set effort {-effort high}
 }
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0}} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0 e0}} {
     set effort {-effort high}
 }
 synthesize -stages $out_dir/synth_stages {*}$effort
