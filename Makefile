@@ -17,6 +17,7 @@ include flow/d0.mk
 include flow/rebuild.mk
 include flow/d0_checks.mk
 include flow/d0_verify.mk
+include flow/e0.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -108,6 +109,13 @@ check-bad-inputs:
 	grep -q "FAIL line 8: --- a/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
 	grep -q "FAIL line 9: +++ b/tb/monza_rb_tb.sv names tb/monza_rb_tb.sv, outside rtl/" $(BUILD_DIR)/checks/check_patch_bad.log
 	! grep -q "rb_cutter" $(BUILD_DIR)/checks/check_patch_bad.log
+	rm -rf $(BUILD_DIR)/checks/same_sources_bad
+	mkdir -p $(BUILD_DIR)/checks/same_sources_bad
+	cp -r $(PROJECT_DIR)/rtl $(BUILD_DIR)/checks/same_sources_bad/copy
+	sed -i 's/^endmodule$$/endmodule\n/' $(BUILD_DIR)/checks/same_sources_bad/copy/rb_slice.sv
+	! python3 scripts/same_sources.py rtl $(BUILD_DIR)/checks/same_sources_bad/copy > $(BUILD_DIR)/checks/same_sources_bad.log
+	grep -qx "FAIL rb_slice.sv: differs" $(BUILD_DIR)/checks/same_sources_bad.log
+	python3 scripts/same_sources.py rtl rtl
 	$(MAKE) --no-print-directory clock-gate-model d0-gate-bad-cases
 
 # what every landing runs

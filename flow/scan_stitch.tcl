@@ -115,6 +115,33 @@ if {[llength $east]} {
     set flops [linsert $flops $middle {*}$east]
 }
 
+# Registers behind one clock gate or clone lie together on a chain, at the place of the
+# group's middle register in the order above, so that a chain crosses between gated
+# branches about once a clone and its shift paths stay on one branch of the tree.
+if {[info exists ::env(SCAN_BY_GATE)] && $::env(SCAN_BY_GATE)} {
+    set groups [dict create]
+    set index 0
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set driver [output_of $net]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend groups [$net getName] [list $index $inst]
+        } else {
+            dict set groups "free $index" [list [list $index $inst]]
+        }
+        incr index
+    }
+    set items {}
+    dict for {key members} $groups {
+        set middle [lindex $members [expr {[llength $members] / 2}] 0]
+        lappend items [list $middle [lmap member $members {lindex $member 1}]]
+    }
+    set flops {}
+    foreach item [lsort -integer -index 0 $items] {
+        lappend flops {*}[lindex $item 1]
+    }
+}
+
 set total [llength $flops]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set start 0

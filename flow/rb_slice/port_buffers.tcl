@@ -41,6 +41,7 @@ set moved 0
 set distance_before 0.0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[info exists ::env(PORT_BUFFERS_SKIP)] && [string match $::env(PORT_BUFFERS_SKIP) [$bterm getName]]} continue
     set buffer [input_buffer $bterm]
     if {$buffer eq "NULL"} continue
 

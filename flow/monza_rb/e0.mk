@@ -1,0 +1,9 @@
+# stepping e0: d0's outline, pins, macro places and spare islands, on the e0 slice
+include $(PROJECT_DIR)/flow/monza_rb/d0.mk
+
+# Every west input's buffer stands at its pin, scan_in included, as the slice's do. D0's
+# scan_in[15], [20] and [21] kept 6 to 7 fF of wire ahead of their buffers. The PE ports'
+# buffers stand in the port strip (pe_buffers.tcl).
+export INPUT_BUFFERS_AT_PINS = 1
+export PORT_BUFFERS_SKIP = pe*
+export KEEP_INPUT_BUFFERS = 1
