@@ -251,7 +251,7 @@ signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top fi
 	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
 	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
 	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0 \
-	signoff-g1000 signoff-c0 signoff-c1 signoff-d0
+	signoff-g1000 signoff-c0 signoff-c1 signoff-d0 signoff-e0
 
 # the release bars on every level and stepping, once make signoff has passed; an open item fails
 .PHONY: release
@@ -268,3 +268,5 @@ release: signoff
 	$(SIGNOFF) run signoff/monza_rb_c1.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-c1.release
 	$(SIGNOFF) run signoff/rb_slice_d0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-d0.release
 	$(SIGNOFF) run signoff/monza_rb_d0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-d0.release
+	$(SIGNOFF) run signoff/rb_slice_e0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-e0.release
+	$(SIGNOFF) run signoff/monza_rb_e0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-e0.release

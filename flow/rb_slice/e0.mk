@@ -6,11 +6,16 @@ include $(PROJECT_DIR)/flow/rb_slice/d0.mk
 export PORT_ADDER_SPLIT = 1
 
 # Each register clock gate is copied to the clusters of its registers, so that it stands
-# near its leaves and the trunk is shared with the ungated registers. D0's placement gave
-# 267 clones at these limits, 69 of its 133 gates split (span x plus y, in um).
+# near its leaves and the trunk is shared with the ungated registers. Every gate and clone
+# is an ICGx4, which drives its cluster without a buffer of its own, so that a gated
+# register sits as deep in the tree as an ungated one. E0's placement gave 431 clones at
+# these limits (span x plus y, in um), 69 of its 133 gates split. In run 025 ICGx1 gates
+# each took a buffer behind them (731 clock buffers against 311), and clusters of 40 left
+# setup at +33 ps at global route against +64.
 export GATE_CLONES = 1
-export GATE_CLONE_SPAN = 30
-export GATE_CLONE_SINKS = 40
+export GATE_CLONE_SPAN = 24
+export GATE_CLONE_SINKS = 24
+export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
 
 # registers behind one clone lie together on a chain
 export SCAN_BY_GATE = 1
