@@ -33,9 +33,3 @@ if {[llength $::sram_clock_pins]} {
     set_clock_latency $::env(SRAM_CLOCK_LEAD) $::sram_clock_pins
 }
 puts "sram clocks: [llength $::sram_gates] gates, [llength $::sram_clock_pins] macro pins led by $::env(SRAM_CLOCK_LEAD) ps"
-
-# a stepping's own tree options, after the flow's
-if {[info exists ::env(CTS_EXTRA_ARGS)]} {
-    append ::env(CTS_ARGS) " $::env(CTS_EXTRA_ARGS)"
-    puts "clock tree: options $::env(CTS_ARGS)"
-}

@@ -50,6 +50,17 @@ if {[info exists ::env(SYNTH_DONT_USE)]} {
 }
 set_dont_use $dont_use
 
+# SYNTH_CLOCK_GATE lets synthesis turn the enables of registers into gates of that cell,
+# each over at least SYNTH_CLOCK_GATE_BITS registers, but for those of SYNTH_CLOCK_GATE_EXCEPT
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+    unset_dont_use $::env(SYNTH_CLOCK_GATE)
+    set except {}
+    if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+        set except [list -except $::env(SYNTH_CLOCK_GATE_EXCEPT)]
+    }
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS) {*}$except
+}
+
 # keep every register of the text under its own name and polarity, so that sign-off's
 # register-by-register comparison with the RTL can follow the netlist
 set_register_policy keep
