@@ -30,15 +30,20 @@ $(E0_DIR)/sources.done: $(D0_DIR)/sources.done $(PROJECT_DIR)/scripts/same_sourc
 e0_rtl_files = $(patsubst build/e0/%,$(E0_DIR)/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(PROJECT_DIR)/designs/$(1)_e0.json))
 
+# The slice's synthesis turns register enables of eight bits or more into clock gates, which
+# takes out their hold multiplexers: 1,653 registers behind 211 more gates, 142 um2 less at
+# synthesis and 1.0 mW less on the workload in run 025.
+E0_SYNTH_SETTINGS_rb_slice = SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L SYNTH_CLOCK_GATE_BITS=8
+
 define e0_synth
 	mkdir -p $(E0_DIR)/$(1)
 	python3 $(PROJECT_DIR)/scripts/same_sources.py $(D0_DIR)/rtl $(E0_DIR)/rtl
-	cd $(PROJECT_DIR) && STEPPING=e0 THREADS=$(THREADS) $(SYNTH_RUN) $(1) $(E0_DIR)/$(1) $(call e0_rtl_files,$(1)) \
+	cd $(PROJECT_DIR) && STEPPING=e0 THREADS=$(THREADS) $(E0_SYNTH_SETTINGS_$(1)) $(SYNTH_RUN) $(1) $(E0_DIR)/$(1) $(call e0_rtl_files,$(1)) \
 		> $(E0_DIR)/$(1)/synth.log 2>&1 || (tail -20 $(E0_DIR)/$(1)/synth.log; false)
 	cat $(E0_DIR)/$(1)/synth_summary.txt
 endef
 
-$(E0_DIR)/rb_slice/synth.v: $(E0_DIR)/sources.done $(PROJECT_DIR)/designs/rb_slice_e0.json $(call constraints,rb_slice) \
+$(E0_DIR)/rb_slice/synth.v: $(E0_DIR)/sources.done $(PROJECT_DIR)/designs/rb_slice_e0.json $(call constraints,rb_slice) $(PROJECT_DIR)/flow/e0.mk \
 		$(PROJECT_DIR)/tools/synth.tcl
 	$(call e0_synth,rb_slice)
 

@@ -2,9 +2,8 @@
 # gate are grouped into clusters no wider than GATE_CLONE_SPAN um (x plus y) and no larger
 # than GATE_CLONE_SINKS, and each cluster gets its own copy of the gate at its centre, with
 # the gate's clock, enable and test enable. The cluster nearest the gate keeps the gate
-# under its own name, and every gate and clone takes GATE_CLONE_CELL where it is set. Gates
-# that drive macros are left alone, since pre_cts.tcl sizes and places them at the macros'
-# clock pins.
+# under its own name. Gates that drive macros are left alone, since pre_cts.tcl sizes and
+# places them at the macros' clock pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {int($::env(GATE_CLONE_SPAN) * $dbu)}]
@@ -108,6 +107,21 @@ proc clusters_of {points span_limit sink_limit} {
     }
 }
 
+# GATE_CLONE_CELLS sizes each gate and clone by its registers: a list of COUNT:CELL, the
+# first whose count is not below the cluster's
+proc cell_for {registers master} {
+    if {![info exists ::env(GATE_CLONE_CELLS)]} {
+        return $master
+    }
+    foreach entry $::env(GATE_CLONE_CELLS) {
+        lassign [split $entry :] most cell
+        if {$registers <= $most} {
+            return [[ord::get_db] findMaster $cell]
+        }
+    }
+    error "gate clones: no cell in GATE_CLONE_CELLS for $registers registers"
+}
+
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -151,19 +165,14 @@ foreach entry $gates {
             set home $index
         }
     }
-    set master [$inst getMaster]
-    if {[info exists ::env(GATE_CLONE_CELL)]} {
-        set master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
-        $inst swapMaster $master
-    }
-    set half_width [expr {[$master getWidth] / 2}]
-    set half_height [expr {[$master getHeight] / 2}]
     set number 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
         set group [lindex $groups $index]
         lassign [mean_point $group] x y
+        set master [cell_for [llength $group] [$inst getMaster]]
         if {$index == $home} {
             set gate $inst
+            $gate swapMaster $master
         } else {
             set name "[$inst getName]_clone_$number"
             incr number
@@ -179,7 +188,7 @@ foreach entry $gates {
                 $load connect $gated
             }
         }
-        $gate setLocation [expr {int($x) - $half_width}] [expr {int($y) - $half_height}]
+        $gate setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
         $gate setPlacementStatus PLACED
     }
 }

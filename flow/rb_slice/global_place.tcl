@@ -4,6 +4,9 @@ if {[info exists ::env(SPARE_GRID)]} {
 }
 
 # adders split and clock gates cloned ahead of the stitch, which can order the chains by clone
+if {[info exists ::env(GATE_TEST_ENABLES)] && $::env(GATE_TEST_ENABLES)} {
+    source $::env(PROJECT_DIR)/flow/gate_test_enables.tcl
+}
 if {[info exists ::env(PORT_ADDER_SPLIT)] && $::env(PORT_ADDER_SPLIT)} {
     source $::env(PROJECT_DIR)/flow/port_adders.tcl
 }
