@@ -51,4 +51,15 @@ if {[llength $enables]} {
         [get_property $setup slack] [get_property $hold slack] \
         [get_full_name [get_property $setup endpoint]] [get_full_name [get_property $setup startpoint]]]
 }
+# the same by kind of gate: those of the text, their clones and those of synthesis
+set kinds {rtl_gates {^(?!.*_clone_).*u_icg/ENA$} clones {_clone_[0-9]+/ENA$} synthesis_gates {^clockgate\$_[0-9]+/ENA$}}
+foreach {kind pattern} $kinds {
+    set pins [lmap pin $enables {expr {[regexp $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+    if {![llength $pins]} continue
+    set setup [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+    set hold [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
+    puts $out [format "%s %d %.1f %.1f %s %s" $kind [llength $pins] \
+        [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $setup endpoint]] [get_full_name [get_property $setup startpoint]]]
+}
 close $out

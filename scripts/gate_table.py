@@ -8,7 +8,7 @@ from pathlib import Path
 
 
 def family_of(name):
-    return re.sub(r"\[\d+\]", "[*]", name.replace("\\", ""))
+    return re.sub(r"\$_\d+$", "$_*", re.sub(r"\[\d+\]", "[*]", name.replace("\\", "")))
 
 
 def span_range(values):
@@ -62,7 +62,7 @@ def main():
             "   :header-rows: 1", ""]
     for row in rows:
         text.append(f"   * - {row[0]}")
-        text.extend(f"     - {cell}" for cell in row[1:])
+        text.extend(f"     - {cell}" if cell else "     -" for cell in row[1:])
     args.output.write_text("\n".join(text) + "\n")
     print(f"gate table: {gates} gates, {clones} clones, {registers} registers, written to {args.output}")
 

@@ -240,6 +240,39 @@ def main():
             fail(f"no output activity for {name}")
         group["changes"].append(output[0] / clock_rate)
 
+    # The clock network ahead of the gates, which switches at every edge, and behind them:
+    # each tree buffer by whether a clock gate stands above it, and the gates themselves
+    drivers = {}
+    for name, (cell, pins) in netlist.items():
+        for pin in ("Y", "GCLK"):
+            if pins.get(pin):
+                drivers[pins[pin]] = name
+
+    def behind_gate(name):
+        net = netlist[name][1].get("A")
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            cell = netlist[driver][0]
+            if cell.startswith("ICG"):
+                return True
+            if not cell.startswith(("BUF", "INV")):
+                return False
+            net = netlist[driver][1].get("A")
+        fail(f"the clock above {name} does not end")
+
+    network = collections.defaultdict(lambda: [0, 0.0])
+    for name, row in rows.items():
+        if row[0].startswith("ICG"):
+            part = "clock gates"
+        elif category[name] == "clock tree" and name in netlist:
+            part = "tree behind the gates" if behind_gate(name) else "tree ahead of the gates"
+        else:
+            continue
+        network[part][0] += 1
+        network[part][1] += row[4]
+
     total = figures["power_mw"]
     out = []
     out.append(f"run {report['name']}, verdict {report['verdict']}, {figures['workload_ns']:.1f} ns of workload, "
@@ -263,6 +296,10 @@ def main():
         out.append(f"{unit:24s} {entry[0]:6d} {entry[5]:6d} {entry[1] * 1e3:9.3f} {entry[2] * 1e3:10.3f} {entry[3] * 1e3:8.3f} "
                    f"{entry[4] * 1e3:8.3f} {attributed.get(unit, 0.0) * 1e3:9.3f}")
     out.append("")
+    out.append("clock network             cells       mW")
+    for part in ("tree ahead of the gates", "clock gates", "tree behind the gates"):
+        out.append(f"{part:24s} {network[part][0]:6d} {network[part][1] * 1e3:8.3f}")
+    out.append("")
     out.append(f"SDFHx1: {count} flip-flops, {intercept * 1e6:.3f} uW at no output change, "
                f"{slope * 1e6:.3f} uW more at a change on every edge")
     out.append("")
@@ -284,6 +321,7 @@ def main():
             "figures": {key: figures[key] for key in figures if key.endswith(("_mw", "_ns", "_nj"))},
             "units": {unit: {"cells": entry[0], "flops": entry[5], "total_mw": entry[4] * 1e3,
                              "clock_below_mw": attributed.get(unit, 0.0) * 1e3} for unit, entry in units.items()},
+            "clock_network": {part: {"cells": value[0], "mw": value[1] * 1e3} for part, value in network.items()},
             "flop_fit": {"count": count, "intercept_uw": intercept * 1e6, "slope_uw": slope * 1e6},
             "groups": {name: {"unit": group["unit"], "flops": group["flops"], "flop_mw": group["power"] * 1e3,
                               "clock_mw": group["clock"] * 1e3,
