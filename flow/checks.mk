@@ -45,3 +45,22 @@ b0-count-top: $(CHECKS_DIR)/monza_rb.rcx.spef | final-top flat-timing
 	$(call b0_count,monza_rb,--flat)
 
 b0-count: b0-count-slice b0-count-top
+
+# the clock latency of each stepping's routed levels at SS and TT, from the clk pin of each
+# level to its own registers and, at the top, to each slice's clk pin. B0 and C1 keep the
+# trees of A0 and C0. A stepping whose layout is missing fails.
+LATENCY_STEPPINGS = a0: g1000:g1000 c0:c0 d0:d0 e0:e0
+.PHONY: clock-latencies
+clock-latencies:
+	mkdir -p $(CHECKS_DIR)/latency
+	set -e; for entry in $(LATENCY_STEPPINGS); do \
+		name=$${entry%%:*}; folder=$${entry#*:}; dir=$(BUILD_DIR)$${folder:+/$$folder}; \
+		stepping=$$name; grade=; if [ $$name = g1000 ]; then stepping=; grade=g1000; fi; \
+		for level in rb_slice monza_rb; do for corner in SS TT; do \
+			out=$(CHECKS_DIR)/latency/$${name}_$${level}_$$corner; \
+			LATENCY_OUT=$$out.txt LEVEL=$$level CORNER_VIEW=$$corner STEPPING=$$stepping GRADE=$$grade BUILD_DIR=$$dir \
+				PROJECT_DIR=$(PROJECT_DIR) $(PNR_RUN) $(PROJECT_DIR)/flow/clock_latency.tcl > $$out.log 2>&1 \
+				|| (tail -20 $$out.log; false); \
+			sed "s/^/$$name /" $$out.txt; \
+		done; done; \
+	done | tee $(CHECKS_DIR)/latency/clock_latency.txt

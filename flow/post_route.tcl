@@ -17,6 +17,9 @@ if {[info exists ::env(HOLD_AFTER_INPUT_BUFFERS)] && $::env(HOLD_AFTER_INPUT_BUF
     source $::env(PROJECT_DIR)/flow/input_nets.tcl
 }
 set ::env(HOLD_SLACK_MARGIN) $::env(FINAL_HOLD_MARGIN)
+if {[info exists ::env(FINAL_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(FINAL_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 
