@@ -94,7 +94,12 @@ if sys.argv[3]:
 open(sys.argv[2], "w").write(head + sep + rest)
 PY
 
-cp -r "${SYNTH_STAGES:-$build/$level/synth_stages}" "$work/in/stages"
+# a synthesis that gated registers leaves hints that hold its stages too
+stages=${SYNTH_STAGES:-$build/$level/synth_stages}
+if [ -z "${SYNTH_STAGES:-}" ] && [ -d "$build/$level/synth_hints" ]; then
+    stages=$build/$level/synth_hints
+fi
+cp -r "$stages" "$work/in/stages"
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -108,6 +113,7 @@ cp -r "${SYNTH_STAGES:-$build/$level/synth_stages}" "$work/in/stages"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
+    sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$/\1: \2/p' "$work/in/stages/hints.lec"
     echo "threads: $threads"
     echo "budget_wall_s: 1200"
     echo "report_json: 'report.json'"

@@ -92,6 +92,11 @@ if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0 e0}} {
 synthesize -stages $out_dir/synth_stages {*}$effort
 
 write_netlist $out_dir/synth.v
+
+# the checker needs the gates' hints beside the stages once synthesis gates registers
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+    write_hints $out_dir/synth_hints
+}
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
