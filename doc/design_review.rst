@@ -289,3 +289,64 @@ The plan of D0 was reviewed against the requirements, the whole plan, release 1.
      - The power of ``rb_slice-d0`` and ``monza_rb-d0`` and the top's own share (run 023): the slice's 29.35 mW meets the aim, and the top's own 4.447 mW misses it by 0.071 mW, which stays open as ``d0_top_power`` in the pending list.
 
 The reviewer also estimated, from the RTL and the workload, that the bank queues, the FIFO side fields, the occupancy bits and the forwarding copies stop about 4,300 flip-flop clocks a cycle, 3.7 to 5.5 mW a slice against the 3.6 mW that the goal needs. Run 022 measured 6.1 mW for the same groups once the leaf buffers are counted, and D0 gates the queues, the loop stages and the side fields, which run 023 measures at 6.3 mW less for the slice.
+
+Stepping E0
+-----------
+
+The plan of E0 was reviewed against the requirements, the whole plan, release 1.3's specification and records and the sign-off command's help, for ordinary operation, for scan, reset and mode changes, and against the area, power and setup budgets, before any layout of E0 was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A slice setup goal of +75 ps cannot be met by the tree alone. D0's placed slice reads +86.8 ps, repair adds no slack, and C0's tree cost 18 ps from placement to sign-off, so a C0-like tree ends near +68.5 ps. A top goal of +75 ps would let the top give back 6 ps of D0's +81.0 ps.
+     - high
+     - Slice ``setup_slack_ns`` at least 0.065 ns and the top's at least 0.080 ns. The record splits the slice's loss from placement to sign-off into the tree's part and the rest.
+     - Whole runs of ``rb_slice-e0`` (+82.1 ps) and ``monza_rb-e0`` (+100.9 ps, with the last repair keeping 100 ps in hand; the first E0 top read +52.8 ps); run 025's setup from placement to sign-off: +92.6 ps placed, +74.5 ps after the tree, +73.1 ps at global route, +82.1 ps in sign-off.
+   * - E2
+     - Written from a list of keys, E0's limits would leave out the macro allowances (13.5 mW a slice, so a slice would read 15.9 mW) and the top's port budgets, whose loosening lifts the top's setup slack.
+     - high
+     - E0's locked files are copies of D0's with only the goals changed, and a configuration cannot set a macro allowance of its own.
+     - ``signoff lock`` in every run; ``signoff validate`` refused a copy of ``signoff/rb_slice_e0.toml`` with ``[power] macro_mw`` set ("already set, to another value, by an included file", run 025).
+   * - E3
+     - A slice area goal of 5,800 um\ :sup:`2` equals D0's 5,569 um\ :sup:`2` outside hold buffers with hold at 4%, so a good tree with hold at 4.5% fails, and each clone (0.262 um\ :sup:`2`) needs a clock buffer saved to pay for it.
+     - high
+     - Goal at 5,850 um\ :sup:`2`. The clones are counted from D0's placement and the area budget is written before the tree.
+     - Run 025's budget (5,569 um\ :sup:`2` outside hold, plus clones, less clock buffers saved, plus hold at 4%) against ``cell_area_um2`` of ``rb_slice-e0``, 5,615.4 um\ :sup:`2`.
+   * - E4
+     - Detailed routing once the figures beat D0's admits +42 ps at global route, which ends near +57 ps in sign-off.
+     - low
+     - Detailed routing only with no overflow, at least +55 ps at global route and hold buffers at most 4.5%.
+     - Run 025's trials: each routed layout had +55 ps or more at global route; the released one +73.1 ps with 3.08% of hold buffers and no overflow.
+   * - E5
+     - A block goal of 240.5 mW lets an improved tree's saving go, and the top's own 4.5 mW in it is above D0's 4.447 mW.
+     - low
+     - Goals at D0's figures, 29.35 mW a slice and 239.3 mW the block; the top's own power, from the breakdown, aims at C1's 4.376 mW or less.
+     - Power of ``rb_slice-e0`` (28.67 mW) and ``monza_rb-e0`` (233.86 mW) and the top's own share in run 025 (4.494 mW, which misses the aim and stays open as ``e0_top_power``).
+   * - E6
+     - A latency aim of C0's plus 15 ps costs the top about 0.03 mW of the 0.07 mW that it must recover.
+     - low
+     - Aim at C0's 211 ps plus 10 ps.
+     - Run 025's latency after the tree, 241.6 to 253.2 ps, which misses the aim, and ``make clock-latencies`` on the routed levels.
+   * - E7
+     - An enable floor of +150 ps tests nothing, since D0's +227.8 ps was a FIFO macro's read gate, which E0 does not clone.
+     - low
+     - The record gives the worst enable slack of the 133 gates and of their clones.
+     - ``flow/unit_paths.tcl`` on the routed slice (run 025): the written gates +125.8 ps (a FIFO macro's read gate), the clones +345.5 ps, the synthesis gates +161.0 ps.
+   * - E8
+     - D0's bad-input test names ``g_bank[0].u_bank.u_issue_gate.u_icg``, and a clone scheme that renames every gate loses its target.
+     - low
+     - The original gate instance keeps its name and its clones stand beside it; the gate checks find clones by their cell.
+     - ``make e0-gate-checks``: the reset run watches all 459 gate enables, the shift run traces every gate's ``SE`` to ``scan_en``, and the bad copies of the named gates fail as in D0 (run 025).
+   * - E9
+     - With setup a goal, a slice configuration could loosen the slice's own port budgets.
+     - low
+     - The slice keeps D0's port budgets, and flat timing across both levels holds them to the real paths.
+     - ``signoff/rb_slice_e0.toml`` with D0's budgets; ``make e0-flat-timing`` at SS and FF (run 025: flat setup +82.1 ps at SS and hold +1.9 ps at FF meet their limits; the PE inputs' hold reads 2.4 ps apart from the views, open as ``e0_flat_pe_inputs``).
+
+The reviewer found the levers sound on the common cases: equivalence pairs registers behind clones as behind gates, the reset and test-enable checks of the gates hold for clones, and the SRAM gates and their 60 ps lead are untouched, since only gates of registers are cloned. The synthesis clock gates came later, from run 025's power trials, and were held to the same checks.

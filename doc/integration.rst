@@ -292,11 +292,51 @@ D0's block views read the hold of ``scan_in[15]``, ``scan_in[20]`` and ``scan_in
      - 4.45
      - 239.3
      - 023
+   * - E0
+     - 28.7
+     - 4.49
+     - 233.9
+     - 025
+
+Stepping E0
+-----------
+
+E0 is the base-layer stepping after D0, with D0's RTL and function, and C0's outline, pins, pin layers, pin order and macro places, so the chip places it where C0, C1 and D0 stand, on the same bump map (``make e0-dropin`` against C0's LEF and DEF). Everything said of D0 above holds for E0: C1's descriptor credits and ``status_flags``, the latency and throughput of *Monza-RB interface*, and spare islands as in C0 with every spare free. Its scan chains are its own, each of the 32 through the slices of 2,115 or 2,116 flip-flops and each of the top's four of 1,764 (``scan/`` in its hand-off folder). Every input buffer of the top's west edge stands at its pin, ``scan_in`` included, and both levels' views read every port within 1.0 ps of the routed block (``make e0-check-views``, run 025), so D0's hold margin on three scan inputs is not needed for E0.
+
+The chip's tree reaches each slice's ``clk`` pin and the top's own registers as the table gives, at SS and TT on the routed levels (``make clock-latencies``, run 025). B0 and C1 keep the trees of A0 and C0. A slice's registers are clocked at the slice pin's arrival plus the slice's own latency.
+
+.. list-table:: clock latency from the ``clk`` pin, ps, SS (TT)
+   :header-rows: 1
+
+   * - stepping
+     - slice, pin to registers
+     - block, pin to the slices' pins
+     - block, pin to the top's registers
+   * - A0, B0
+     - 192 to 211 (144 to 158)
+     - 203 to 214 (149 to 162)
+     - 413 to 435 (300 to 324)
+   * - 1 GHz grade
+     - 185 to 205 (139 to 157)
+     - 217 to 226 (167 to 176)
+     - 421 to 442 (317 to 336)
+   * - C0, C1
+     - 191 to 204 (142 to 156)
+     - 206 to 217 (160 to 167)
+     - 359 to 424 (266 to 320)
+   * - D0
+     - 247 to 264 (182 to 198)
+     - 229 to 239 (175 to 187)
+     - 423 to 495 (317 to 380)
+   * - E0
+     - 226 to 251 (169 to 190)
+     - 215 to 232 (157 to 172)
+     - 412 to 481 (304 to 364)
 
 Deliverables
 ------------
 
-``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``, and ``make handoff-d0`` D0's into ``build/handoff/d0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``, ``make handoff-d0`` D0's into ``build/handoff/d0`` and ``make handoff-e0`` E0's into ``build/handoff/e0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +354,7 @@ Deliverables
    * - ``spef/``
      - ``<level>_nominal_rc.spef``, the one extraction of each level. The kit has a single RC rule set, and sign-off used the same parasitics at SS, TT and FF. The top's leaves the slices out, so a flat run reads the slice's at each ``u_slice<n>``
    * - ``sdc/``
-     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0``, ``c1`` or ``d0``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
+     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0``, ``c1``, ``d0`` or ``e0``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
    * - ``scan/``
      - the order of every chain of each level
    * - ``signoff/``

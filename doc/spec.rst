@@ -878,3 +878,58 @@ Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tree builder treats each gate as a node of the tree and balances the gated leaves against the ungated ones, with the SRAM gates' lead of 60 ps kept as in C0. The gated groups are spread over their banks (a loop stage's registers span up to 109 um of the slice's 190 um), so the slice's tree has about twice C0's clock buffers, 1,007 against 488, and reaches the registers 50 ps later. The early split of gated and ungated branches leaves less common clock path, so hold repair at 10 ps took 6.8% of the slice's cell area against C0's 2.6%. Both stay within the 10% that the specification allows.
+
+Stepping E0
+-----------
+
+E0 is the base-layer stepping after D0. It has D0's RTL and function, C0's limits, outline, pins, pin order, macro places and spare islands, and a slice tree built so that the gated and ungated registers share most of their clock path. Its goals are D0's power (a slice at most 29.35 mW, the block at most 239.3 mW), a slice's cells at most 5,850 um\ :sup:`2`, and setup slack of at least +65 ps in the slice and +80 ps in the top. ``STEPPING = e0`` selects D0's settings and E0's own, and E0 builds under ``build/e0`` and is signed off as ``rb_slice-e0`` and ``monza_rb-e0``. ``make e0-sources`` copies D0's patched RTL and holds the copy to it file by file (``scripts/same_sources.py``), so E0 has no RTL patch of its own, and its design files name C1's patched testbench under ``build/c1``.
+
+E0 differs from D0 in its netlist and layout settings alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setting
+     - where
+   * - slice synthesis
+     - register enables of eight bits or more become clock gates (``ICGx1``), which take out their hold multiplexers
+     - ``E0_SYNTH_SETTINGS_rb_slice`` in ``flow/e0.mk``
+   * - slice placement
+     - the synthesis gates' test enables join ``scan_en``; full adders on port paths are split; register gates are cloned at the clusters of their registers; the chains are ordered by gate
+     - ``flow/rb_slice/e0.mk``
+   * - slice tree
+     - the tree's root buffer moves to the ``clk`` pin
+     - ``flow/clock_root.tcl``
+   * - top placement
+     - every west input's buffer stands at its pin, ``scan_in`` included
+     - ``flow/monza_rb/e0.mk``
+   * - top final repair
+     - setup kept 100 ps in hand on the extracted wires
+     - ``FINAL_SETUP_MARGIN``
+
+Synthesis clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives 211 more gates to 1,653 registers whose enables D0 left as hold multiplexers: ``u_diff``'s lengths and prefix sums, the intake's beat and lane registers, the result slots, the descriptor register and the cutter's chunk fields. Each gate holds seven or eight bits. The slice loses 142 um\ :sup:`2` at synthesis and ``u_diff`` draws 0.07 mW on the workload against D0's 0.63 mW. The worst of their enables starts at ``u_cutter.fill_next[1]`` and has +161 ps of setup slack at SS in the routed slice. Synthesis ties the test enables of its gates low, and ``flow/gate_test_enables.tcl`` connects each of them to the net that drives the written gates' ``SE`` from ``scan_en``.
+
+Gate clones
+~~~~~~~~~~~
+
+After global placement ``flow/gate_clones.tcl`` finds every register clock gate by its cell, leaving out the SRAM gates, which drive macros alone. It groups the gate's registers into clusters no wider than 60 um (x plus y) and of at most 128 registers, with the fewest clusters that keep both limits, and puts a copy of the gate at the centre of each cluster, with the gate's clock, enable and test enable. The cluster nearest the gate keeps the gate under its own name. The FIFO's side fields and all but three synthesis gates stay in one cluster.
+
+.. include:: e0_gate_clones.rst
+
+Each clone's clock pin (2.3 fF) toggles at every edge, so clones cost power ahead of the gates. Clusters of at most 24 registers gave 472 clones and 417 clock buffers but 0.9 mW more a slice, and 101 clones keep the power goal.
+
+Tree and scan order
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder takes each gate and clone as a node and balances it with the ungated leaves, and the SRAM gates keep their 60 ps lead. After the tree is built ``flow/clock_root.tcl`` moves its root buffer beside the ``clk`` pin, so that no wire stands between the pin and the root in any view. The routed slice reaches its registers 226 to 251 ps after its ``clk`` pin at SS (D0 247 to 264, C0 191 to 204).
+
+The chains are stitched by location as in D0, but all registers behind one gate or clone lie together in the order, at the place of the group's middle register. The four chains of 2,115 or 2,116 flip-flops then cross between gated branches of the tree 518 times, against 4,389 in D0 (``make e0-scan-hops``), and hold repair at FF with 10 ps found 822 endpoints short before repair against D0's 2,293.
+
+Port paths
+~~~~~~~~~~
+
+A full adder times its sum from its own carry output (``CON`` to ``SN``), and a block's timing view leaves out arcs that start at an output pin. ``flow/port_adders.tcl`` splits each full adder on a path from an input port or to an output port of the slice into an inverting majority gate and two XOR gates. In E0 that is one adder, on ``pe_part_valid``'s path. ``make e0-port-arcs`` checks that no cell on a port path of the routed slice times one output from another.

@@ -34,3 +34,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,rb_slice,grt,0.0412,0.000,0.0147,0,,5957.3,D0 after the tree: 1007 clock buffers against C0's 488; hold buffers 6.5% of cell area
 023,rb_slice,final,0.0565,0.000,0.0056,0,0,5976.1,D0: 133 clock gates over 5909 flip-flops; 29.35 mW on the workload at TT against C1's 35.62
 023,monza_rb,final,0.0810,0.000,0.0044,0,0,4409.4,D0 top on the D0 slice views; layout mode times the rst_n bypass (the first top held u_collect.closing_q at -6.3 ps in shift at FF); block 239.3 mW
+025,rb_slice,grt,0.0644,0.000,0.0185,0,,5812.4,E0 trial 1: 431 ICGx4 clones at clusters of 24; 311 clock buffers against D0's 1007; routed 29.90 mW on the workload against the 29.35 mW goal
+025,rb_slice,grt,0.0623,0.000,0.0233,0,,5611.3,E0 trial 6: synthesis gates 1653 registers behind 211 gates; 101 clones at clusters of 60 um and 128; routed 28.46 mW
+025,rb_slice,grt,0.0731,0.000,0.0160,0,,5613.9,E0 released: trial 6 with the tree's root buffer moved to the clk pin; 886 clock buffers; hold buffers 3.08%
+025,rb_slice,final,0.0821,0.000,0.0074,0,0,5615.4,E0 slice sign-off: 28.67 mW; shift paths between gated branches 518 against D0's 4389
+025,monza_rb,final,0.0528,0.000,0.0026,0,0,4400.0,E0 top first layout: u_collect.base_q[2] to out_data_q[63] at +52.8 ps in sign-off's slack against the +80 ps goal
