@@ -307,7 +307,7 @@ The plan of E0 was reviewed against the requirements, the whole plan, release 1.
      - A slice setup goal of +75 ps cannot be met by the tree alone. D0's placed slice reads +86.8 ps, repair adds no slack, and C0's tree cost 18 ps from placement to sign-off, so a C0-like tree ends near +68.5 ps. A top goal of +75 ps would let the top give back 6 ps of D0's +81.0 ps.
      - high
      - Slice ``setup_slack_ns`` at least 0.065 ns and the top's at least 0.080 ns. The record splits the slice's loss from placement to sign-off into the tree's part and the rest.
-     - Whole runs of ``rb_slice-e0`` (+82.1 ps) and ``monza_rb-e0`` (+100.9 ps, with the last repair keeping 100 ps in hand; the first E0 top read +52.8 ps); run 025's setup from placement to sign-off: +92.6 ps placed, +74.5 ps after the tree, +73.1 ps at global route, +82.1 ps in sign-off.
+     - Whole runs of ``rb_slice-e0`` (+82.1 ps) and ``monza_rb-e0`` (+100.8 ps, with the last repair keeping 100 ps in hand; the first E0 top read +52.8 ps); run 025's setup from placement to sign-off: +92.6 ps placed, +74.5 ps after the tree, +73.1 ps at global route, +82.1 ps in sign-off.
    * - E2
      - Written from a list of keys, E0's limits would leave out the macro allowances (13.5 mW a slice, so a slice would read 15.9 mW) and the top's port budgets, whose loosening lifts the top's setup slack.
      - high
