@@ -18,6 +18,7 @@ include flow/rebuild.mk
 include flow/d0_checks.mk
 include flow/d0_verify.mk
 include flow/e0.mk
+include flow/f0.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
@@ -116,6 +117,12 @@ check-bad-inputs:
 	! python3 scripts/same_sources.py rtl $(BUILD_DIR)/checks/same_sources_bad/copy > $(BUILD_DIR)/checks/same_sources_bad.log
 	grep -qx "FAIL rb_slice.sv: differs" $(BUILD_DIR)/checks/same_sources_bad.log
 	python3 scripts/same_sources.py rtl rtl
+	rm -rf $(BUILD_DIR)/checks/netlist_sums_bad
+	mkdir -p $(BUILD_DIR)/checks/netlist_sums_bad/rb_slice
+	printf 'module rb_slice;\nendmodule\n' > $(BUILD_DIR)/checks/netlist_sums_bad/rb_slice/synth.v
+	! python3 scripts/netlist_sums.py check runs/manifests/f0_netlists.txt $(BUILD_DIR)/checks/netlist_sums_bad rb_slice/synth.v \
+		> $(BUILD_DIR)/checks/netlist_sums_bad.log
+	grep -q "FAIL rb_slice/synth.v: [0-9a-f]* against the sum cd612681" $(BUILD_DIR)/checks/netlist_sums_bad.log
 	$(MAKE) --no-print-directory clock-gate-model d0-gate-bad-cases
 
 # what every landing runs
@@ -130,9 +137,11 @@ figures-top: final-top
 
 # the top's IR-drop sources: the bump map of the integration notes on the routed M9 straps
 BUMP_MAP = --pitch 45 --origin 22.5 22.5 --pad 20
+BUMPS_FILE = signoff/monza_rb$(if $(filter f0,$(STEPPING)),_f0).bumps.toml
 bumps: final-top
-	python3 scripts/bump_sources.py $(BUILD_DIR)/monza_rb/final.def $(BUMP_MAP) --output signoff/monza_rb.bumps.toml
-	git diff --exit-code signoff/monza_rb.bumps.toml
+	python3 scripts/bump_sources.py $(BUILD_DIR)/monza_rb/final.def $(BUMP_MAP) --output $(BUMPS_FILE)
+	git ls-files --error-unmatch $(BUMPS_FILE) > /dev/null
+	git diff --exit-code $(BUMPS_FILE)
 
 # views of both steppings for the chip, taken from the routed layouts and their whole
 # sign-off runs. Nothing is rebuilt here. A missing file fails, and every GDS, DEF and
@@ -251,7 +260,7 @@ signoff: signoff-slice figures-slice scan-sim-slice reset-x-slice signoff-top fi
 	scan-sim-top reset-x-top reset-x-bad scan-sim-top-bad check-floorplan-top check-views \
 	equiv-b0-slice equiv-b0-top figures-b0-slice figures-b0-top signoff-b0-slice signoff-b0-top \
 	flat-timing-b0 scan-sim-b0-slice scan-sim-b0-top reset-x-b0-slice reset-x-b0-top check-views-b0 \
-	signoff-g1000 signoff-c0 signoff-c1 signoff-d0 signoff-e0
+	signoff-g1000 signoff-c0 signoff-c1 signoff-d0 signoff-e0 signoff-f0
 
 # the release bars on every level and stepping, once make signoff has passed; an open item fails
 .PHONY: release
@@ -270,3 +279,5 @@ release: signoff
 	$(SIGNOFF) run signoff/monza_rb_d0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-d0.release
 	$(SIGNOFF) run signoff/rb_slice_e0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-e0.release
 	$(SIGNOFF) run signoff/monza_rb_e0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-e0.release
+	$(SIGNOFF) run signoff/rb_slice_f0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-f0.release
+	$(SIGNOFF) run signoff/monza_rb_f0.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.release

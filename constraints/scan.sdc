@@ -15,7 +15,7 @@ if {$mode eq "shift"} {
     if {[llength $test_mode_port]} {
         set_case_analysis 0 $test_mode_port
     }
-} elseif {[llength $test_mode_port] && $stepping ni {d0 e0}} {
+} elseif {[llength $test_mode_port] && $stepping ni {d0 e0 f0}} {
     # the layout mode is func with scan_en free, so that its tree and the shift paths are timed
     set_case_analysis 0 $test_mode_port
 }

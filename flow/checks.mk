@@ -49,7 +49,7 @@ b0-count: b0-count-slice b0-count-top
 # the clock latency of each stepping's routed levels at SS and TT, from the clk pin of each
 # level to its own registers and, at the top, to each slice's clk pin. B0 and C1 keep the
 # trees of A0 and C0. A stepping whose layout is missing fails.
-LATENCY_STEPPINGS = a0: g1000:g1000 c0:c0 d0:d0 e0:e0
+LATENCY_STEPPINGS = a0: g1000:g1000 c0:c0 d0:d0 e0:e0 f0:f0
 .PHONY: clock-latencies
 clock-latencies:
 	mkdir -p $(CHECKS_DIR)/latency

@@ -4,7 +4,7 @@ reset_gate_watch = $(PROJECT_DIR)/tests/reset_x_gates.sv
 # The reset run also watches every clock gate's enable and the gated flip-flops with a
 # reset value, by default in d0's and e0's folders alone, so that the other steppings' logs
 # stay as they were. RESET_SIM_GATES = 1 turns it on for any netlist.
-RESET_SIM_GATES ?= $(if $(filter d0 e0,$(STEPPING)),1,0)
+RESET_SIM_GATES ?= $(if $(filter d0 e0 f0,$(STEPPING)),1,0)
 
 ifeq ($(RESET_SIM_GATES),1)
 $(RESET_SIM_DIR)/slice/gates.sv: $(RESET_SIM_DIR)/slice/slice.v $(PROJECT_DIR)/scripts/clock_gates.py

@@ -10,16 +10,22 @@ include $(PROJECT_DIR)/tools/tools.mk
 GRADE ?=
 export GRADE
 
-# A stepping laid out afresh (STEPPING = c0, d0 or e0) selects its layout settings the same
-# way. b0 and c1 are ecos on a routed database and name the stepping only for the
-# constraints.
+# A stepping laid out afresh (STEPPING = c0, d0 or e0) and the derivative f0 select their
+# layout settings the same way. b0 and c1 are ecos on a routed database and name the
+# stepping only for the constraints.
 STEPPING ?=
 export STEPPING
-ifneq ($(filter-out a0 b0 c0 c1 d0 e0,$(STEPPING)),)
+ifneq ($(filter-out a0 b0 c0 c1 d0 e0 f0,$(STEPPING)),)
 $(error unknown stepping $(STEPPING))
 endif
-LAYOUT_VARIANT = $(or $(GRADE),$(filter c0 d0 e0,$(STEPPING)))
+LAYOUT_VARIANT = $(or $(GRADE),$(filter c0 d0 e0 f0,$(STEPPING)))
 export LAYOUT_VARIANT
+
+# f0's layout, views and reports read each input of a gate with tied inputs alone, as
+# sign-off and flat timing do. With the joint reading, e0's slice views read the hold of
+# 48 PE inputs 2.1 to 6.7 ps pessimistic at FF, through AO32 gates with two inputs on one bit.
+LAYOUT_TIMING_HOOK = $(if $(filter f0,$(STEPPING)),$(FLAT_TIMING_HOOK))
+export LAYOUT_TIMING_HOOK
 
 # the platform's list plus DFFHQx4, which has no scan twin. Make's command line is the
 # only place where the platform does not overwrite it.
@@ -31,7 +37,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 # which keeps the A0 outline under 54%. Placement keeps A0's list, since its repair took
 # the delay cells for the slice's input buffers, and the top keeps A0's list throughout,
 # since its placement took one for a PE port's buffer.
-ifneq ($(filter g1000 c0 d0 e0,$(LAYOUT_VARIANT)),)
+ifneq ($(filter g1000 c0 d0 e0 f0,$(LAYOUT_VARIANT)),)
 LAYOUT_DONT_USE_rb_slice = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
 	INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* \
 	XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
@@ -103,16 +109,17 @@ gp-slice: floorplan-slice
 # the routed slice's views for the top: its abstract and its timing at three corners
 slice_views = $(addprefix $(BUILD_DIR)/rb_slice/rb_slice,.lef _ss.lib _tt.lib _ff.lib)
 
-# d0's settings files include c0's, and e0's include d0's
-variant_base = $(if $(filter d0 e0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/$(1)/c0.mk) \
-	$(if $(filter e0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/$(1)/d0.mk)
+# d0's settings files include c0's, e0's include d0's and f0's include e0's
+variant_base = $(if $(filter d0 e0 f0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/$(1)/c0.mk) \
+	$(if $(filter e0 f0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/$(1)/d0.mk) \
+	$(if $(filter f0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/$(1)/e0.mk)
 
 # floorplan and placement of a level, redone when its netlist, constraints or scripts change
 place_inputs = $(BUILD_DIR)/$(1)/synth.v $(call constraints,$(1)) \
 	$(PROJECT_DIR)/flow/$(1)/config.mk $(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl) \
 	$(if $(LAYOUT_VARIANT),$(PROJECT_DIR)/flow/$(1)/$(LAYOUT_VARIANT).mk) $(call variant_base,$(1)) \
 	$(addprefix $(PROJECT_DIR)/flow/,edge_pins.tcl scan_swap.tcl scan_stitch.tcl spares.tcl taps.tcl export.tcl) \
-	$(if $(filter e0,$(LAYOUT_VARIANT)),$(addprefix $(PROJECT_DIR)/flow/,gate_clones.tcl port_adders.tcl))
+	$(if $(filter e0 f0,$(LAYOUT_VARIANT)),$(addprefix $(PROJECT_DIR)/flow/,gate_clones.tcl port_adders.tcl))
 
 define place_level
 	$(call stage_synthesis,$(1))
@@ -169,7 +176,7 @@ endef
 route_inputs = $(PROJECT_DIR)/flow/$(1)/route.mk $(PROJECT_DIR)/flow/backend.mk $(PROJECT_DIR)/tools/tools.mk \
 	$(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl post_route.tcl port_margin.tcl input_nets.tcl parasitics.tcl export.tcl report.tcl) \
 	$(if $(LAYOUT_VARIANT),$(PROJECT_DIR)/flow/$(1)/$(LAYOUT_VARIANT).mk $(wildcard $(PROJECT_DIR)/flow/$(LAYOUT_VARIANT)/*.tcl)) \
-	$(call variant_base,$(1)) $(if $(filter c0 d0 e0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/g1000/clock_pin.tcl)
+	$(call variant_base,$(1)) $(if $(filter c0 d0 e0 f0,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/flow/g1000/clock_pin.tcl)
 
 .PHONY: cts-slice grt-slice route-slice final-slice abstract-slice
 cts-slice: $(BUILD_DIR)/rb_slice/4_cts.odb

@@ -10,7 +10,8 @@ rebuild_targets_c0 = c0-final-slice c0-abstract-slice c0-final-top c0-abstract-t
 rebuild_targets_c1 = $(rebuild_targets_c0) c1-eco-slice c1-abstract-slice c1-eco-top c1-abstract-top
 rebuild_targets_d0 = d0-final-slice d0-abstract-slice d0-final-top d0-abstract-top
 rebuild_targets_e0 = e0-final-slice e0-abstract-slice e0-final-top e0-abstract-top
-REBUILD_STEPPINGS = a0 b0 g1000 c0 c1 d0 e0
+rebuild_targets_f0 = f0-final-slice f0-abstract-slice f0-final-top f0-abstract-top
+REBUILD_STEPPINGS = a0 b0 g1000 c0 c1 d0 e0 f0
 
 # an eco's rebuild lays out its base stepping too, which is then held to its own manifest
 rebuild_also_b0 = a0

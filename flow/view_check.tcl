@@ -46,6 +46,9 @@ if {$side eq "layout"} {
         error "view check: $level does not link, a cell has no Liberty model"
     }
     read_spef $spef
+    if {[info exists ::env(LAYOUT_TIMING_HOOK)] && $::env(LAYOUT_TIMING_HOOK) ne ""} {
+        source $::env(LAYOUT_TIMING_HOOK)
+    }
 } elseif {$side eq "liberty"} {
     read_liberty $library
     set cell [get_lib_cells -quiet ${level}_$tag/$level]

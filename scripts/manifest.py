@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 LEVELS = ("rb_slice", "monza_rb")
-STEPPINGS = ("a0", "b0", "g1000", "c0", "c1", "d0", "e0")
+STEPPINGS = ("a0", "b0", "g1000", "c0", "c1", "d0", "e0", "f0")
 ECO_STEPPINGS = ("b0", "c1")
 
 GDS_BGNLIB = 0x01

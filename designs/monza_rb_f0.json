@@ -1,0 +1,87 @@
+{
+  "top": "monza_rb",
+  "files": [
+    "build/d0/rtl/rb_pkg.sv",
+    "build/d0/rtl/rb_clock_gate.sv",
+    "build/d0/rtl/rb_sram_64x64.sv",
+    "build/d0/rtl/rb_sram_128x64.sv",
+    "build/d0/rtl/rb_fp32_add.sv",
+    "build/d0/rtl/rb_merge_bank.sv",
+    "build/d0/rtl/rb_merge_intake.sv",
+    "build/d0/rtl/rb_result_queue.sv",
+    "build/d0/rtl/rb_slice_in.sv",
+    "build/d0/rtl/rb_ptr_fifo.sv",
+    "build/d0/rtl/rb_diff.sv",
+    "build/d0/rtl/rb_cutter.sv",
+    "build/d0/rtl/rb_desc_seq.sv",
+    "build/d0/rtl/rb_slice.sv",
+    "build/d0/rtl/rb_reset_sync.sv",
+    "build/d0/rtl/rb_ingress.sv",
+    "build/d0/rtl/rb_dispatch.sv",
+    "build/d0/rtl/rb_spine.sv",
+    "build/d0/rtl/rb_collect.sv",
+    "build/d0/rtl/monza_rb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "monza_rb_tb",
+    "files": [
+      "build/c1/tb/bench_pkg.sv",
+      "build/c1/tb/pe_cluster.sv",
+      "build/c1/tb/monza_rb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/c1/tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=light",
+      "+test=reset",
+      "+test=stripes",
+      "+test=long",
+      "+test=malformed",
+      "+test=spacing",
+      "+test=results",
+      "+test=banks",
+      "+test=corners",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/monza_rb_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "rb_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/monza_rb/config.mk",
+    "sdc": [
+      "constraints/monza_rb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptors_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
