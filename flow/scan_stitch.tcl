@@ -91,6 +91,17 @@ set east_from {}
 if {[info exists ::env(SCAN_EAST_FROM)]} {
     set east_from [expr {int($::env(SCAN_EAST_FROM) * $dbu)}]
 }
+# or from the placed slices' east edge
+if {[info exists ::env(SCAN_EAST_OF_SLICES)] && $::env(SCAN_EAST_OF_SLICES)} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "rb_slice"} {
+            set east_from [expr {$east_from eq {} ? [[$inst getBBox] xMax] : max($east_from, [[$inst getBBox] xMax])}]
+        }
+    }
+    if {$east_from eq {}} {
+        error "scan stitch: no slice to take the east edge from"
+    }
+}
 set flops {}
 set east {}
 foreach inst [$block getInsts] {

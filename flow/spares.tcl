@@ -128,10 +128,42 @@ proc island_place {target_x target_y lines site} {
     return {}
 }
 
+# A grid derived from the core, SPARE_GRID_CORE = {inset pitch width}: the outer islands
+# stand inset um in from the core's edges and the others at most pitch um apart.
+set grid {}
+if {[info exists ::env(SPARE_GRID)]} {
+    set grid $::env(SPARE_GRID)
+}
+set core [$block getCoreArea]
+if {[info exists ::env(SPARE_GRID_CORE)]} {
+    lassign $::env(SPARE_GRID_CORE) inset pitch width
+    set regions {}
+    foreach axis {x y} low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
+        set span [expr {double($high - $low) / $dbu - 2 * $inset}]
+        set count [expr {int(ceil($span / $pitch - 1e-6)) + 1}]
+        set step [expr {$span / ($count - 1)}]
+        set start [expr {double($low) / $dbu + $inset - $step / 2}]
+        dict set regions $axis [list $start [expr {$start + $count * $step}] $count]
+    }
+    lassign [dict get $regions x] x0 x1 columns
+    lassign [dict get $regions y] y0 y1 grid_rows
+    lappend grid [list $x0 $y0 $x1 $y1 $columns $grid_rows $width]
+    puts [format "spares: grid of %d by %d islands, %.2f by %.2f um apart" $columns $grid_rows \
+        [expr {($x1 - $x0) / $columns}] [expr {($y1 - $y0) / $grid_rows}]]
+}
+
+# A column of islands at the core's east edge, SPARE_STRIP = {y0 y1 rows width}, for the
+# top's port strip east of the slices
+if {[info exists ::env(SPARE_STRIP)]} {
+    lassign $::env(SPARE_STRIP) y0 y1 strip_rows width
+    set x [expr {double([$core xMax]) / $dbu}]
+    lappend grid [list $x $y0 $x $y1 1 $strip_rows $width]
+}
+
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set island 0
 set cells 0
-foreach region $::env(SPARE_GRID) {
+foreach region $grid {
     lassign $region x0 y0 x1 y1 columns grid_rows width
     set lines [island_rows [expr {int($width * $dbu)}]]
     for {set row 0} {$row < $grid_rows} {incr row} {

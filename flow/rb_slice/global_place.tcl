@@ -1,5 +1,5 @@
 # spare islands ahead of the stitch, so that their flip-flops join the chains
-if {[info exists ::env(SPARE_GRID)]} {
+if {[info exists ::env(SPARE_GRID)] || [info exists ::env(SPARE_GRID_CORE)]} {
     source $::env(PROJECT_DIR)/flow/spares.tcl
 }
 

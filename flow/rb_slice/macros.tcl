@@ -9,6 +9,9 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 # room between the outline and the macro columns for the port registers. It also keeps
 # the row pieces there above the 14 um below which they get no tap.
 set edge_room 18.0
+if {[info exists ::env(MACRO_EDGE_ROOM)]} {
+    set edge_room $::env(MACRO_EDGE_ROOM)
+}
 
 proc macros_of {master_name} {
     set found {}

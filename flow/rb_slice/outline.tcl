@@ -6,6 +6,12 @@ set rows 296
 set margin 0.54
 set utilization 0.536
 set growth 1.12
+if {[info exists ::env(SLICE_UTILIZATION)]} {
+    set utilization $::env(SLICE_UTILIZATION)
+}
+if {[info exists ::env(SLICE_GROWTH)]} {
+    set growth $::env(SLICE_GROWTH)
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

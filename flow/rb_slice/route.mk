@@ -7,6 +7,6 @@ export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
 # arriving with the slice's own, and they keep a margin for the skew between the two
 export HOLD_MARGIN_INPUTS = pe_desc_credit pe_part_data* pe_part_keep* pe_part_valid
 export HOLD_MARGIN_OUTPUTS = pe_desc_data* pe_desc_valid pe_part_ready
-export HOLD_MARGIN_PS = 15
+export HOLD_MARGIN_PS ?= 15
 
 include $(PROJECT_DIR)/flow/backend.mk
