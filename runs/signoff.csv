@@ -333,6 +333,31 @@ rb_slice-e0,setup_slack_ns,0.082069
 rb_slice-e0,synth_cells,25502
 rb_slice-e0,timed_endpoints,36096
 rb_slice-e0,wire_length_um,225866
+rb_slice-f0,bench_cycles,3206
+rb_slice-f0,bench_descriptors_per_kcycle,7979
+rb_slice-f0,bench_heavy_descriptors_per_kcycle,6378
+rb_slice-f0,bench_light24_descriptors_per_kcycle,2806
+rb_slice-f0,bench_light5_descriptors_per_kcycle,2223
+rb_slice-f0,bench_light_entries_reached,2048
+rb_slice-f0,bench_light_mixed_descriptors_per_kcycle,2724
+rb_slice-f0,bench_records288_per_kcycle,1686
+rb_slice-f0,bench_records450_per_kcycle,1101
+rb_slice-f0,bench_rows15_descriptors_per_kcycle,2159
+rb_slice-f0,bench_rows20444_descriptors_per_kcycle,3559
+rb_slice-f0,bench_rows288_descriptors_per_kcycle,7977
+rb_slice-f0,bench_rows450_descriptors_per_kcycle,7985
+rb_slice-f0,cell_area_um2,5624.75
+rb_slice-f0,core_area_um2,14000.1
+rb_slice-f0,die_area_um2,14276.7
+rb_slice-f0,excepted_endpoints,0
+rb_slice-f0,exceptions,2
+rb_slice-f0,hold_slack_ns,0.007576
+rb_slice-f0,period_ns,1.176
+rb_slice-f0,power_mw,28.4166
+rb_slice-f0,setup_slack_ns,0.100402
+rb_slice-f0,synth_cells,25502
+rb_slice-f0,timed_endpoints,36030
+rb_slice-f0,wire_length_um,223768
 rb_slice-g1000,bench_cycles,3206
 rb_slice-g1000,bench_descriptors_per_kcycle,7979
 rb_slice-g1000,bench_heavy_descriptors_per_kcycle,6290
