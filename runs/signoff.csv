@@ -156,6 +156,32 @@ monza_rb-e0,setup_slack_ns,0.100846
 monza_rb-e0,synth_cells,15454
 monza_rb-e0,timed_endpoints,36529
 monza_rb-e0,wire_length_um,362921
+monza_rb-f0,bench_cycles,3206
+monza_rb-f0,bench_descriptors_per_kcycle,7979
+monza_rb-f0,bench_heavy_descriptors_per_kcycle,6378
+monza_rb-f0,bench_light24_descriptors_per_kcycle,2806
+monza_rb-f0,bench_light5_descriptors_per_kcycle,2223
+monza_rb-f0,bench_light_entries_reached,2048
+monza_rb-f0,bench_light_mixed_descriptors_per_kcycle,2724
+monza_rb-f0,bench_records288_per_kcycle,1686
+monza_rb-f0,bench_records450_per_kcycle,1101
+monza_rb-f0,bench_rows15_descriptors_per_kcycle,2159
+monza_rb-f0,bench_rows20444_descriptors_per_kcycle,3559
+monza_rb-f0,bench_rows288_descriptors_per_kcycle,7977
+monza_rb-f0,bench_rows450_descriptors_per_kcycle,7985
+monza_rb-f0,cell_area_um2,4360.51
+monza_rb-f0,core_area_um2,147707
+monza_rb-f0,die_area_um2,148704
+monza_rb-f0,excepted_endpoints,4
+monza_rb-f0,exceptions,6
+monza_rb-f0,hold_slack_ns,0.004272
+monza_rb-f0,max_delays_ns,0.586
+monza_rb-f0,period_ns,1.176
+monza_rb-f0,power_mw,231.674
+monza_rb-f0,setup_slack_ns,0.100538
+monza_rb-f0,synth_cells,15454
+monza_rb-f0,timed_endpoints,36529
+monza_rb-f0,wire_length_um,360856
 monza_rb-g1000,bench_cycles,3206
 monza_rb-g1000,bench_descriptors_per_kcycle,7979
 monza_rb-g1000,bench_heavy_descriptors_per_kcycle,6290
