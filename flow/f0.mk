@@ -80,13 +80,15 @@ f0-limits:
 	$(call b0_limits,$(BUILD_DIR)/signoff/rb_slice-f0)
 	$(call b0_limits,$(BUILD_DIR)/signoff/monza_rb-f0)
 
-# f0's folder, as e0's, with the spare map of the integration notes
+# f0's folder, as e0's, with a spare map of f0's own islands, which stand elsewhere than c0's
 .PHONY: handoff-f0
 handoff-f0:
 	rm -rf $(HANDOFF_DIR)/f0 $(HANDOFF_DIR)/f0.part
 	$(call handoff_stepping,f0,$(F0_DIR),-f0)
 	mkdir -p $(HANDOFF_DIR)/f0.part/doc
-	cp $(PROJECT_DIR)/doc/spare_map.rst $(HANDOFF_DIR)/f0.part/doc/
+	python3 $(PROJECT_DIR)/scripts/spare_map.py --command "make handoff-f0" --stepping F0 --change "" \
+		-o $(HANDOFF_DIR)/f0.part/doc/spare_map.rst \
+		--level rb_slice $(F0_DIR)/rb_slice/final.def - --level monza_rb $(F0_DIR)/monza_rb/final.def -
 	$(call handoff_manifest,f0)
 
 # The trial of a placed or routed stage of the slice, as e0's: worst slack by unit with the
