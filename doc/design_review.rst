@@ -350,3 +350,44 @@ The plan of E0 was reviewed against the requirements, the whole plan, release 1.
      - ``signoff/rb_slice_e0.toml`` with D0's budgets; ``make e0-flat-timing`` at SS and FF (run 025: flat setup +82.1 ps at SS and hold +1.9 ps at FF meet their limits; the PE inputs' hold reads 2.4 ps apart from the views, open as ``e0_flat_pe_inputs``).
 
 The reviewer found the levers sound on the common cases: equivalence pairs registers behind clones as behind gates, the reset and test-enable checks of the gates hold for clones, and the SRAM gates and their 60 ps lead are untouched, since only gates of registers are cloned. The synthesis clock gates came later, from run 025's power trials, and were held to the same checks.
+
+Derivative F0
+-------------
+
+The plan of F0 was reviewed against the requirements, the whole plan, release 1.4's specification, its outline, macro, pin, strip and synthesis scripts and records, and the sign-off command's help, for ordinary operation of the narrower floorplan, for scan, hold and tool failures, and against the area, power, setup and supply budgets, before any layout of F0 was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A slice sized at exactly 54% (173.8 um wide, a core of 13,804 um\ :sup:`2`) holds E0's own cells, taps and macros at 54.02%, and a slice at the 5,700 um\ :sup:`2` cell goal at 54.6%, both over the band of 50 to 54%.
+     - high
+     - The core is sized for the cell goal, (5,700 + 66 + 1,779) / 0.54 = 13,972 um\ :sup:`2`, with E0's scan netlist, E0's growth of 1.1615 and a sizing figure of 0.533 in the outline script (the specification's *F0 outline*).
+     - ``make f0-figures-slice``: the routed slice reads 53.40% with 5,624.7 um\ :sup:`2` of cells, where E0's cells read 53.3% and the ceiling 53.9%; ``die_area_um2`` of ``rb_slice-f0`` 14,276.7 um\ :sup:`2` against 14,300 (run 026).
+   * - F2
+     - The synthesis script reads the slice's view into the top's synthesis and sets high effort only for the steppings that it names, so an F0 synthesis would not give E0's netlists, and a byte-for-byte check would fail on its first build.
+     - high
+     - F0 synthesizes nothing. It runs E0's synthesis targets, copies E0's netlists, stages and hints, and holds them to the checksums of E0's released netlists.
+     - ``scripts/netlist_sums.py`` in every F0 build (both levels match), its bad input in ``make check-bad-inputs`` (a changed slice netlist fails); sign-off's ``equiv`` and ``rtl`` on both routed F0 levels against D0's RTL (run 026).
+   * - F3
+     - Eight slices at the 28.70 mW goal and E0's top at 4.494 mW give 234.09 mW, over the block's 234.0 mW, so every slice can pass and the block fail.
+     - low
+     - The top's own power is held to 4.40 mW or less by fixing ``e0_top_power`` at its cause: the collector's output gate joins its launchers' branch of the tree, and the last repair keeps no setup margin.
+     - Power of ``rb_slice-f0`` (28.42 mW) and ``monza_rb-f0`` (231.67 mW) and the top's own share from ``scripts/power_breakdown.py`` (4.341 mW, against C1's 4.376; run 026).
+   * - F4
+     - C0's settings, which E0 inherits, fix the strip's spare islands at x 233.172, the east scan threshold at x 229.0 and the slice's island grid to A0's core. In a block about 219 um wide the strip's islands are pushed or lost, and its 35 spare flip-flops fall into the column's serpentine.
+     - low
+     - The slice's island grid is computed from its core (``SPARE_GRID_CORE``), the strip's island column from the core's east edge (``SPARE_STRIP``) and the scan threshold from the placed slices' east edge (``SCAN_EAST_OF_SLICES``).
+     - ``make f0-check-spares-slice`` (50 islands, second island within 20.8 um), ``f0-check-spares-top`` (87 islands, 24.0 um), the top's chain list (the strip's 35 spare flip-flops at positions 882 to 916 of chain 32) and ``f0-check-floorplan-top`` (run 026).
+   * - F5
+     - An aim that narrows the top's column on the congestion map alone ignores the specification's floors from the column's cells (30.5 um) and wires (32 um).
+     - low
+     - The column narrows only above those floors and only where the congestion map at global route shows room.
+     - The top's congestion map at global route (``runs/026-monza_rb-f0-congestion.png``): the hottest gcells, up to 112% of their tracks, lie along the column's east side over its whole height, so the column stays 34 um (run 026).
+
+The reviewer found sound the two die goals together (a 14,300 um\ :sup:`2` slice gives a block of about 148,900 um\ :sup:`2`), the pin density on both edges with the height kept, the band between the macro columns, the supply shares and the setup goals. Found later, on E0's routed databases and on F0's first top, and fixed at their causes: the slice's views read tied inputs as switching together (``make f0-flat-timing`` and ``f0-check-views``, PE inputs within 0.5 ps), E0's slices 4 and 5 were clocked ahead of the top's registers with a 15 ps hold margin on their shortest PE outputs (``make f0-check-floorplan-top``, no hold buffer ahead of a PE port buffer), and F0's first top put three hold buffers ahead of an input's first fork, on the enable of the spine's root clock gate (``monza_rb-f0`` setup, +78.9 ps before and +100.5 ps after; run 026).

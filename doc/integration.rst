@@ -297,6 +297,11 @@ D0's block views read the hold of ``scan_in[15]``, ``scan_in[20]`` and ``scan_in
      - 4.49
      - 233.9
      - 025
+   * - F0
+     - 28.4
+     - 4.34
+     - 231.7
+     - 026
 
 Stepping E0
 -----------
@@ -332,11 +337,44 @@ The chip's tree reaches each slice's ``clk`` pin and the top's own registers as 
      - 226 to 251 (169 to 190)
      - 215 to 232 (157 to 172)
      - 412 to 481 (304 to 364)
+   * - F0 (its own outline)
+     - 239 to 267 (176 to 197)
+     - 183 to 198 (142 to 156)
+     - 411 to 477 (308 to 361)
+
+Derivative F0
+-------------
+
+F0 is E0's function and netlists in a narrower slice and block. It does not drop in where A0 to E0 stand: A0, B0, the grade, C0, C1, D0 and E0 all keep A0's outline of 233.754 x 677.972 um and their bump map, and F0 is a block of its own outline, for a chip planned around it. Everything said of E0 above holds for F0's function: C1's descriptor credits and ``status_flags``, the latency and throughput of *Monza-RB interface*, and the same scan ports. Its scan chains are its own, each of the 32 through the slices of 2,114 flip-flops and each of the top's four of 1,764 (``scan/`` in its hand-off folder), and its spare islands are its own, every spare free.
+
+.. list-table:: F0 outline
+   :header-rows: 1
+
+   * - level
+     - size
+     - area
+     - placed in the block at
+   * - ``monza_rb``
+     - 219.336 x 677.972 um
+     - 148,704 um\ :sup:`2`
+     -
+   * - ``rb_slice``
+     - 176.256 x 81.000 um
+     - 14,277 um\ :sup:`2`
+     - x = 38.400 um, y = 0.576 + 85.056 x (7 - n) um for ``u_slice<n>``, orientation N
+
+Every pin keeps E0's layer and its height on both edges. The west pins stand at x = 0 as in E0, and the east pins, every PE port, at x = 219.336 um in place of 233.754 um. The slices' east edges stand at x = 214.656 um, and the port strip fills the 4.68 um from there to the block's edge.
+
+The block is fed from the same bump array as E0's, 45 um in both directions with the first ``VDD`` bump at (22.5, 22.5) um and 20 um pads on the M9 straps, which on the narrower block gives five columns of 15 bumps, the easternmost 16.8 um from the east edge. F0's block draws 231.7 mW on the workload at TT over 0.1487 mm\ :sup:`2`, 1.56 W/mm\ :sup:`2` against E0's 1.48, and from this map the top drops 1.22% on ``VDD`` and 1.12% on ``VSS`` and a slice 0.46% and 0.33% (run 026), inside the shares of 2.25% and 0.75%. These figures rest on the SRAM power estimate.
+
+The chip's tree reaches F0's slice pins and the top's registers as the latency table of E0's section gives for F0 (``make clock-latencies``, run 026). The slices' pins are reached about 30 ps sooner than in E0, and a slice's own tree is about 13 ps longer.
+
+F0's views read every port within 1.0 ps of its routed levels (``make f0-check-views``), and its PE inputs within 0.5 ps of flat timing (``make f0-flat-timing``). ``make handoff-f0`` writes F0's folder, ``build/handoff/f0``, as E0's.
 
 Deliverables
 ------------
 
-``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``, ``make handoff-d0`` D0's into ``build/handoff/d0`` and ``make handoff-e0`` E0's into ``build/handoff/e0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
+``make handoff`` writes the views of each stepping into ``build/handoff/a0``, ``b0``, ``g1000``, ``c0`` and ``c1``, ``make handoff-d0`` D0's into ``build/handoff/d0``, ``make handoff-e0`` E0's into ``build/handoff/e0`` and ``make handoff-f0`` F0's into ``build/handoff/f0``. It builds nothing. It fails when a file is missing, when a sign-off run's verdict is not PASS (``HANDOFF_VERDICTS`` can widen that), or when a GDS, DEF or slice view differs from the one that its sign-off run judged. Each folder ends with ``MANIFEST``, the SHA-256 of every file in it.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +392,7 @@ Deliverables
    * - ``spef/``
      - ``<level>_nominal_rc.spef``, the one extraction of each level. The kit has a single RC rule set, and sign-off used the same parasitics at SS, TT and FF. The top's leaves the slices out, so a flat run reads the slice's at each ``u_slice<n>``
    * - ``sdc/``
-     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0``, ``c1``, ``d0`` or ``e0``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
+     - the constraints as committed (``SIGNOFF_MODE`` selects ``func`` or ``shift``, ``STEPPING`` selects ``a0``, ``b0``, ``c0``, ``c1``, ``d0``, ``e0`` or ``f0``, and ``GRADE`` the grade), and ``effective/<level>_<mode>_<corner>.sdc`` as sign-off read them. The committed files call sign-off's SDC helper, and the effective ones stand alone
    * - ``scan/``
      - the order of every chain of each level
    * - ``signoff/``
