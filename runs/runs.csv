@@ -39,3 +39,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,rb_slice,grt,0.0731,0.000,0.0160,0,,5613.9,E0 released: trial 6 with the tree's root buffer moved to the clk pin; 886 clock buffers; hold buffers 3.08%
 025,rb_slice,final,0.0821,0.000,0.0074,0,0,5615.4,E0 slice sign-off: 28.67 mW; shift paths between gated branches 518 against D0's 4389
 025,monza_rb,final,0.0528,0.000,0.0026,0,0,4400.0,E0 top first layout: u_collect.base_q[2] to out_data_q[63] at +52.8 ps in sign-off's slack against the +80 ps goal
+026,rb_slice,grt,0.0612,0.000,0.0235,0,,5656.6,F0 trial 1: E0's settings in the 175.18 um core; 108 clones at E0's 60 um; 1266 clock buffers; estimated 28.89 mW on the workload
+026,rb_slice,grt,0.0543,0.000,0.0235,0,,5666.0,F0 trial 2: trial 1 with tied inputs read jointly in the layout
+026,rb_slice,grt,0.0406,0.000,0.0239,0,,5628.2,F0 trial 3: trial 1 with 18 um between the edges and the macro columns; 939 clock buffers
+026,rb_slice,grt,0.0662,0.000,0.0216,0,,5801.3,F0 trial 4: trial 1 with a setup margin of 40 ps on the repairs; over the 5700 um2 goal (80 ps: +100.7 ps and 5902.2 um2)
+026,rb_slice,grt,0.0940,0.000,0.0187,0,,5623.2,F0 trial 5: gates cloned past 80 um; 73 clones; 893 clock buffers; routed 28.41 mW
+026,rb_slice,final,0.1004,0.000,0.0076,0,0,5624.7,F0 slice sign-off: 176.26 x 81.00 um; 53.4%; 28.42 mW; PE outputs keep 25 ps of hold
+026,monza_rb,final,0.0789,0.000,0.0036,0,,4361.4,F0 top 1 (sign-off slack alone): s_axis_ptr_tvalid to the spine's root clock gate through three hold buffers ahead of the input's first fork
+026,monza_rb,final,,,-0.0682,0,,4260.8,F0 top 2: 1324 nets behind input buffers kept free of hold fixes up to the registers; hold unrepaired in the flow; not signed off
+026,monza_rb,final,0.1005,0.000,0.0043,0,0,4360.5,F0 top sign-off: 219.34 x 677.97 um; block 231.67 mW; the top's own 4.341 mW; no PE output hold buffer in the strip
