@@ -989,7 +989,7 @@ with E0's 66 um\ :sup:`2` of taps and the 1,779 um\ :sup:`2` of macros. The outl
 
 The macro columns stay as in A0: the FIFO pairs toward the west edge, the merge banks toward the east, each flush with the north or south edge and with its pin edge facing the logic that drives it. The room between each edge and its macro column holds the port registers and must keep the row pieces beside the macros at 14 um or more, below which they get no tap. In E0's 18 um the west strip held 464.6 um\ :sup:`2` of cells (638 flip-flops) and the east one 544.2 um\ :sup:`2` (935), which at the placement density of 0.62 need 9.4 and 11.0 um. The tap rule therefore sets the room: 14 um of row, the 2 um row halo and half a micron for the macros' grid, 16.5 um. The band between the columns narrows from 120.2 to 108.7 um, and the strips of the routed F0 slice are 37.0% (west) and 43.1% (east) full.
 
-The block is as wide as before less the slice's change: 2 x 0.54 + 34.0 + 4.0 + 176.26 + 4.0 um rounded to the slices' 0.192 um grid, 219.34 x 677.97 um (148,706 um\ :sup:`2`, goal 149,000). The slices stand with 4.06 um channels and a port strip of 4.68 um, as in E0, and every pin keeps its height on both edges. The top's column could narrow to the specification's floors (30.5 um from its cells and 32 um from its wires) only where the congestion map at global route shows room, and F0's map puts the top's hottest gcells (up to 112% of their tracks) along the column's east side from 30 to 34 um over its whole height, so the column stays 34 um.
+The block narrows by the slice's change: 2 x 0.54 + 34.0 + 4.0 + 176.256 + 4.0 = 219.336 um, a block of 219.34 x 677.97 um (148,704 um\ :sup:`2`, goal 149,000). The slices stand with 4.06 um channels and a port strip of 4.68 um, as in E0, and every pin keeps its height on both edges. The top's column could narrow to the specification's floors (30.5 um from its cells and 32 um from its wires) only where the congestion map at global route shows room, and F0's map puts the top's hottest gcells (up to 112% of their tracks) along the column's east side from 30 to 34 um over its whole height, so the column stays 34 um.
 
 Settings that C0 fixed in A0's coordinates are derived in F0. The slice's spare grid is computed from the core: the outer islands stand 4 um in from its edges and the others at most 18.6 um apart, 10 by 5 islands (650 cells) 18.58 by 17.98 um apart, and every standard cell has its second-nearest island within 20.8 um (``make f0-check-spares-slice``). The top's strip islands stand in a column at the core's east edge, and ``flow/scan_stitch.tcl`` takes the strip's spare flip-flops as those east of the placed slices' east edge, so that they join chain 32 in one run (positions 882 to 916, as in E0).
 

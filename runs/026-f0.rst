@@ -404,6 +404,22 @@ timing at both corners, where E0's read 2.4 ps apart. The 32 chains through the 
 2,114 flip-flops each and the top's four 1,764, and the strip's 35 spare flip-flops stand at
 positions 882 to 916 of chain 32, as in E0.
 
+Release runs and rebuilds
+-------------------------
+
+The runs with ``--release`` followed the recorded ones on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rb_slice-f0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS monza_rb-f0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make f0-limits`` found the 10 ps hold uncertainty and the 110 ps transition limit in every
+mode and corner of both runs, and ``make handoff-f0`` wrote F0's folder of 35 files, every
+GDS, DEF and slice view the one that its run judged. From commit ``829636e``, A0, B0, the
+grade, C0, C1, D0, E0 and F0 each rebuilt in a clean clone and matched their manifests in all
+16 files (``runs/026-rebuild-checks.txt``).
+
 Not run
 -------
 

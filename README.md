@@ -1,62 +1,71 @@
 # Monza-RB
 
-Monza-RB is the sparse-matrix row balancer of a sparse AI accelerator. It takes a CSR row-pointer stream on a 256-bit AXI4-Stream port, cuts each range into chunks of C nonzeros (16 to 64) for eight PE clusters, one descriptor a cycle on each, and merges in FP32 the partial sums of the rows that a cut splits, returning them as 64-bit records on a 128-bit results port. It is built in ASAP7 at 850 MHz (1.176 ns), and in a faster grade at 1 GHz, as eight identical hardened slices (`rb_slice`, each with a 64 x 256 FIFO on four SRAMs and three merge banks with an SRAM each) stacked against the block's east edge, and a flat top level (`monza_rb`) in a column along the west edge.
+Monza-RB is the sparse-matrix row balancer of a sparse AI accelerator. It takes a CSR row-pointer stream on a 256-bit AXI4-Stream port, cuts each range into chunks of C nonzeros (16 to 64) for eight PE clusters, one descriptor a cycle on each, and merges in FP32 the partial sums of the rows that a cut splits, returning them as 64-bit records on a 128-bit results port. It is built in ASAP7 at 850 MHz (1.176 ns), and in a faster grade at 1 GHz, as eight identical hardened slices (`rb_slice`, each with a 64 x 256 FIFO on four SRAMs and three merge banks with an SRAM each) stacked against the block's east edge, and a flat top level (`monza_rb`) in a column along the west edge. The steppings A0 to E0 share one outline, and the derivative F0 has a compact one of its own.
 
-![monza_rb stepping E0 routed: the eight slices against the east edge, the top column on the west](runs/025-monza_rb-e0-final.png)
+![monza_rb derivative F0 routed: the eight slices against the east edge, the top column on the west](runs/026-monza_rb-f0-final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is [doc/interface.rst](doc/interface.rst), the integration notes with the bump map are [doc/integration.rst](doc/integration.rst), and the review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.4 is declared at commit `78260c7`.** Stepping E0, D0's function with the slice's gated tree rebuilt, is signed off: `rb_slice-e0` and `monza_rb-e0` passed whole sign-off runs with `--record` and with `--release` (run 025), with every goal met. From commit `78260c7`, A0, B0, the grade, C0, C1, D0 and E0 each rebuilt in a clean clone and matched their manifests in all 16 files (run 025), and `make handoff-e0` and `make e0-limits` passed. The commits after it change the README, the documents in `doc/`, the records in `runs/` and the pending list, none of which a layout reads. A0 to D0 stand as released in 1.2 and 1.3. What stays open is in [signoff/pending](signoff/pending) and under "Open" below.
+**Release 1.5 is declared at commit `829636e`.** Derivative F0, E0's function and netlists in a narrower slice and block, is signed off: `rb_slice-f0` and `monza_rb-f0` passed whole sign-off runs with `--record` and with `--release` (run 026), with every goal met. From commit `829636e`, A0, B0, the grade, C0, C1, D0, E0 and F0 each rebuilt in a clean clone and matched their manifests in all 16 files ([runs/026-rebuild-checks.txt](runs/026-rebuild-checks.txt)), and `make handoff-f0` and `make f0-limits` passed. The commits after it change the README, the documents in `doc/`, the records in `runs/` and the pending list, none of which a layout reads. A0 to E0 stand as released in 1.2 to 1.4 and keep A0's outline; F0 does not drop in where they stand. What stays open is listed under "Open" below and in [signoff/pending](signoff/pending).
 
-**Stepping E0** ([runs/025-e0.rst](runs/025-e0.rst)) has D0's RTL, held to D0's patched copy file by file (`make e0-sources`), and C1's patched bench, and is laid out afresh in C0's outline, pins and macro places with C0's spare islands (`make e0-dropin`). Its synthesis gates the enables of 1,653 more registers behind 211 clock gates, register gates whose registers spread over more than 60 um are cloned at their clusters (101 clones), the chains are ordered by gate (518 shift paths between gated branches against D0's 4,389), the tree's root buffer stands at the slice's `clk` pin, the one full adder on a slice port path is split into gates, and the top's west input buffers stand at their pins (the specification's *Stepping E0*). The slice sets up by +82.1 ps at SS (goal +65, D0 +56.5), holds by +7.4 ps at FF, has 5,615.4 um² of cells (goal 5,850, D0 5,976.1) with 3.1% of hold buffers (D0 6.8%), and draws 28.67 mW on the workload at TT (goal 29.35). The top sets up by +100.8 ps (goal +80), since its last repair keeps 100 ps in hand, and the block draws 233.9 mW (goal 239.3). Both levels' views agree with the routed levels within 1.0 ps on every port (`make e0-check-views`). The slice's tree reaches its registers 226 to 251 ps after its pin at SS, which misses the aim of 221 ps, and has 886 clock buffers against the aim of 650; run 025 gives the trials behind both.
+**Derivative F0** ([runs/026-f0.rst](runs/026-f0.rst)) synthesizes nothing: it takes E0's netlists of both levels from E0's own targets and holds them to E0's released netlists by checksum, runs C1's patched bench, and is proved against D0's RTL by sign-off. The slice keeps its 81.00 um and narrows to 176.26 um (14,276.7 um², goal 14,300), with the core sized so that E0's cells and the 5,700 um² ceiling both lie in the band of 50 to 54%, 16.5 um between its edges and the macro columns, spare islands on a grid derived from its core, and gates cloned only past 80 um; the block narrows to 219.34 x 677.97 um (148,703.7 um², goal 149,000) with the top's column kept at 34 um, since its congestion map shows no room (the specification's *Derivative F0*). The slice sets up by +100.4 ps at SS (goal +70), holds by +7.6 ps at FF, has 5,624.7 um² of cells (goal 5,700) and fills 53.4% of its core, and draws 28.42 mW on the workload at TT (goal 28.70). The top sets up by +100.5 ps (goal +80) with no margin on its last repair and holds by +4.3 ps, and the block draws 231.67 mW (goal 234.0), of which the top's own is 4.341 mW (C1's 4.376). F0 fixes E0's open items at their causes: its views and layout read tied inputs as sign-off does, so the PE inputs read within 0.5 ps between the views and flat timing (E0: 2.4 ps); the slice keeps 25 ps of hold on its PE outputs, so no PE output of the top has a hold buffer ahead of its port buffer (E0: 24); and the collector's output gate shares its launchers' branch of the tree, which the top's new step `flow/monza_rb/gate_branches.tcl` holds, so no setup margin is kept. IR drop from the same bump map is 1.22% in the top and 0.46% in the slice.
 
-**Stepping D0** ([runs/022-power-breakdown.rst](runs/022-power-breakdown.rst), [runs/023-d0.rst](runs/023-d0.rst)) gates the merge banks' queue entries and loop stages and the FIFO's side fields behind 133 clock gates, which stop 5,909 of the slice's 8,461 flip-flops in most cycles (the specification's *Stepping D0*). On the workload at TT the slice draws 29.35 mW against C1's 35.62 (goal 32.0) and the block 239.3 mW against 289.3 (goal 260.4). Its RTL is C1's with `eco/d0/rtl.patch`, applied to a copy under `build/d0`, and it runs C1's patched bench, which passes every run on D0's RTL and netlists with 100% of lines and branches. D0 is laid out afresh in C0's outline, pins, pin order and macro places with C0's spare islands (`make d0-dropin`), and its slice setup margin at SS is +56.5 ps against C0's +97.9, because the gated tree is deeper. Its RTL is shown equal to C1's outside the listed registers (`make d0-cone-slice d0-cone-top`) and in lockstep at every output (`make d0-lockstep`). The gap between flat timing and sign-off on the top's collector hold in C0 and C1 came from the layout tool's timer, which read inputs tied to one net as switching together, and flat timing now reads them as sign-off does (`tools/flat_timing_hook.tcl`).
+**Stepping E0** ([runs/025-e0.rst](runs/025-e0.rst)) has D0's RTL and C1's patched bench in C0's outline, pins and macro places with C0's spare islands (`make e0-dropin`). Its synthesis gates the enables of 1,653 more registers behind 211 clock gates, register gates whose registers spread over more than 60 um are cloned at their clusters (101 clones), the chains are ordered by gate, the tree's root buffer stands at the slice's `clk` pin, the one full adder on a slice port path is split into gates, and the top's west input buffers stand at their pins. The slice sets up by +82.1 ps (goal +65), has 5,615.4 um² of cells (goal 5,850) and draws 28.67 mW (goal 29.35); the top sets up by +100.8 ps, since its last repair keeps 100 ps in hand, and the block draws 233.9 mW (goal 239.3).
 
-**Stepping C0** ([runs/020-c0.rst](runs/020-c0.rst), [runs/021-c1.rst](runs/021-c1.rst)) is the RTL of release 1.0 laid out afresh at 1.176 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make c0-dropin`), with spare islands at both levels: 55 in the slice and 87 in the top, each of two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop on its chain and two ties. `rb_slice-c0` and `monza_rb-c0` passed with `--record` (run 020) and with `--release` (run 021, on a rebuild that matched run 020's layouts in every file). The grade's weaknesses are gone in C0: no input port's own net carries a hold buffer, the PE port buffers stay on their pins' rows, and the slice's worst transition is 98.6 ps.
+**Stepping D0** ([runs/022-power-breakdown.rst](runs/022-power-breakdown.rst), [runs/023-d0.rst](runs/023-d0.rst)) gates the merge banks' queue entries and loop stages and the FIFO's side fields behind 133 clock gates, which stop 5,909 of the slice's 8,461 flip-flops in most cycles. On the workload at TT the slice draws 29.35 mW against C1's 35.62 (goal 32.0) and the block 239.3 mW against 289.3 (goal 260.4). Its RTL is C1's with `eco/d0/rtl.patch`, applied to a copy under `build/d0`, shown equal to C1's outside the listed registers (`make d0-cone-slice d0-cone-top`) and in lockstep at every output (`make d0-lockstep`).
 
-**Metal change C1** (run 021) gives each slice 32 descriptor credits and makes an accepted configuration beat clear `status_flags` (see [doc/interface.rst](doc/interface.rst) and the integration notes). Its RTL and testbench changes are patches in `eco/c1/`, applied to a copy under `build/c1`. The ECO (`make c1-eco-slice c1-eco-top`) compares the changed registers' cones with C0's routed netlist, maps the written rules of `eco/c1/*.eco` onto the nearest spares (10 of the slice's 715 spare cells, 11 of the top's 1,131), routes only the changed nets and splices them into C0's wires: no cell added, removed, moved or resized, 22 nets rerouted in the slice and 32 in the top, and the base layers and M1 unchanged in area (`make c1-gds-layers`; the slice's masks M2 to M6 and V1 to V5 differ, and the top's M2 to M7 and V1 to V6). The patched bench passed every run with 100% line and branch coverage and the known mutant survivors. `rb_slice-c1` and `monza_rb-c1` passed with `--record` and with `--release`, and every own check of C0 passes on C1 too, the scan shift with C0's chain lists. The spare map for later ECOs is [doc/spare_map.rst](doc/spare_map.rst).
+**Stepping C0** ([runs/020-c0.rst](runs/020-c0.rst), [runs/021-c1.rst](runs/021-c1.rst)) is the RTL of release 1.0 laid out afresh at 1.176 ns with B0's 10 ps hold uncertainty and 110 ps transition limit, in A0's outline, pins, pin order and macro places (`make c0-dropin`), with spare islands at both levels: 55 in the slice and 87 in the top, each of two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop on its chain and two ties.
 
-**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c1`, `rebuild-check-d0` and `rebuild-check-e0` rebuilt B0 with A0, the grade, C1 with C0, D0 and E0, each in a clone of commit `78260c7` at 8 threads, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included ([runs/025-rebuild-checks.txt](runs/025-rebuild-checks.txt)); `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone.
+**Metal change C1** (run 021) gives each slice 32 descriptor credits and makes an accepted configuration beat clear `status_flags` (see [doc/interface.rst](doc/interface.rst) and the integration notes). Its RTL and testbench changes are patches in `eco/c1/`, applied to a copy under `build/c1`. The ECO (`make c1-eco-slice c1-eco-top`) maps the written rules of `eco/c1/*.eco` onto the nearest spares (10 of the slice's 715 spare cells, 11 of the top's 1,131), routes only the changed nets and splices them into C0's wires: no cell added, removed, moved or resized, and the base layers and M1 unchanged (`make c1-gds-layers`). The spare map for later ECOs is [doc/spare_map.rst](doc/spare_map.rst).
 
-**Open.** E0's own checks that miss (run 025): the slice fills 49.2% of A0's core against the project's band of 50 to 54% (`e0_utilization`), 24 PE outputs of the top have a hold buffer ahead of their port buffer, both in the port strip (`e0_pe_output_holds`), the PE inputs' hold at FF reads 2.4 ps worse on the slice views than flat (`e0_flat_pe_inputs`), and the project's own proof of the routed slice is inconclusive (`e0_equiv_own`), where sign-off's equivalence passes. The mutant survivors (`mutant_survivors`, the same in D0 and E0), the `tool:` row on a variant's limits (`b0_limits`), the grade's two weaknesses (`g1000_views`, `g1000_pe_buffers`) and D0's own misses (`d0_views`, `d0_flat_pe_inputs`, `d0_top_power`) stay open as in release 1.3; E0 has no counterpart of `d0_views`. The mutant survivors (`mutant_survivors`, with one more in D0's top that the locked bench does not tell from the design), D0's own-check misses on its views (`d0_views`: up to 1.06 ps on 400 slice ports against 1.0 ps, from a wire of 4 ps at SS between the slice's `clk` pin and its tree's root buffer, and 10.6 ps on `pe_part_valid` (16.2 ps on its rising edge), whose path runs through a full adder's arc from an output pin, which the view writer leaves out; run 024) and on its PE inputs in flat timing (`d0_flat_pe_inputs`), the D0 top's own power, 0.07 mW over C1's (`d0_top_power`), the `tool:` row on a variant's limits (`b0_limits`, tried again with sign-off 1.6d and refused in the same words), and the grade's two weaknesses that C0 removes but the released grade keeps (`g1000_views`, `g1000_pe_buffers`). C0's and C1's flat timing had read the top's thinnest hold as +4.6 ps at FF on a path of the collector (`u_collect.g_slice[5].g_entry[1].entry_q[3]` to `pick_second_q[3]`), which sign-off reads at +16.3 ps; the thinnest in sign-off is +6.8 ps on the spine. With the tied-input reading of sign-off, flat timing now gives C1 +6.8 ps on the same spine path and +16.4 ps on the collector path. `make signoff`, `make release` and `make handoff` were not run whole in runs 021, 023 and 024: D0's parts were run one by one, and the older steppings' whole runs stand from runs 017 to 021, on the layouts that their rebuild from commit `f2217e3` matched.
+**Rebuilds.** `make rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c1`, `rebuild-check-d0`, `rebuild-check-e0` and `rebuild-check-f0` rebuilt B0 with A0, the grade, C1 with C0, D0, E0 and F0, each in a clone of commit `829636e`, and every stepping matched its committed manifest (`runs/manifests/`) in all 16 files, A0 and C0 included; `rebuild-check-a0` and `rebuild-check-c0` rebuild a base stepping alone.
 
-| level | A0 (run 017) | B0 (run 018) | 1 GHz grade (runs 019, 021) | C0 (runs 020, 021) | C1 (run 021) | D0 (run 023) | E0 (run 025) |
-|---|---|---|---|---|---|---|---|
-| `rb_slice` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` |
-| `monza_rb` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` |
+**Open.** Each item is a row of [signoff/pending](signoff/pending), with its figures and cause there.
 
-The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave the top 36 scan chains; C1's is that RTL with `eco/c1/rtl.patch`, D0's is C1's with `eco/d0/rtl.patch`, and E0's is D0's. The slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²), with the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
+- `mutant_survivors`: one mutant survives at each level, and one more in the top of D0, E0 and F0; the locked bench tells none of them from the design.
+- `b0_limits` (a `tool:` row): sign-off takes no second transition limit and no hold uncertainty above the locked one from a variant's own file, so the B0 runs hold their 10 ps and 110 ps through the constraints, which `make b0-limits` checks.
+- `g1000_views`, `g1000_pe_buffers`: the grade's block views read `scan_in[15]` 1.02 ps off against 1.0 ps, and 210 of its PE port buffers stand off their pin's row after routing.
+- `d0_views`, `d0_flat_pe_inputs`, `d0_top_power`: D0's views read up to 1.06 ps off on 400 slice ports and 10.6 ps on `pe_part_valid`, its PE inputs read 2.5 ps apart between the views and flat timing, and its top's own power is 0.07 mW over C1's.
+- `e0_utilization`, `e0_pe_output_holds`, `e0_flat_pe_inputs`, `e0_top_power`: E0 fills 49.2% of A0's core, 24 of its top's PE outputs have a hold buffer ahead of their port buffer, its PE inputs read 2.4 ps apart between the views and flat timing, and its top's own power is 4.494 mW. F0 removes each at its cause.
+- `e0_equiv_own`: the project's own proof of E0's routed slice ends inconclusive, where sign-off's equivalence passes. F0 adds no proof of its own.
 
-| target | limit | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) | C0 (runs 020, 021) | C1 (run 021) | D0 (runs 022, 023) | E0 (run 025) | source |
-|---|---|---|---|---|---|---|---|---|---|
-| setup at SS | met; 1.176 ns, the grade 1.000 ns | slice +68.4 ps, top +83.0 ps; +68.2 ps flat | slice +68.6 ps, top +83.0 ps; +68.4 ps flat | slice +59.3 ps, top +10.5 ps; +8.7 ps flat | slice +97.9 ps, top +121.1 ps; +95.9 ps flat | slice +97.9 ps, top +93.9 ps; +93.2 ps flat | slice +56.5 ps, top +81.0 ps; +56.4 ps flat | slice +82.1 ps, top +100.8 ps; +82.1 ps flat (goals +65 and +80) | sign-off slack; `make flat-timing`, `flat-timing-b0`, `g1000-flat-timing`, `c0-flat-timing`, `c1-flat-timing` |
-| hold at SS and FF, func and shift | met; 5 ps, the others 10 ps | slice +7.7 ps, top +5.7 ps; +5.8 ps flat | slice +2.7 ps, top +0.7 ps; +0.7 ps flat | slice +7.5 ps, top +7.0 ps; +7.0 ps flat | slice +7.5 ps, top +6.8 ps; +4.6 ps flat (top), +7.4 ps inside the slices | slice +7.5 ps, top +6.8 ps; +4.6 ps flat (top), +7.5 ps inside the slices | slice +5.6 ps, top +4.4 ps; +4.4 ps flat | slice +7.4 ps, top +1.9 ps; +1.9 ps flat | sign-off slack; the flat targets |
-| PE input hold at FF | met | +6.2 ps sign-off, +6.3 ps flat and on the views | +1.3 ps flat and on the views | +10.8 ps flat and on the views | +16.0 ps flat and on the views | +15.5 ps flat, +15.4 ps on the views | +14.0 ps flat, +12.8 ps on the views | +13.1 ps flat, +10.7 ps on the views (`e0_flat_pe_inputs`) | the flat targets, `b0-count` |
-| max transition at SS | 160 ps, the others 110 ps | slice 112.6 ps, top 141.0 ps | slice 98.7 ps, top 108.2 ps | 110 ps met at both levels | slice 98.6 ps, top 98.6 ps | slice 98.6 ps, top 98.6 ps | slice 99.4 ps, top 101.3 ps | slice 98.6 ps, top 106.5 ps | sign-off electrical; `make b0-limits`, `c0-limits`, `c1-limits` |
-| ECO: cells added or moved | B0 at most 5% of each level; C1 none, fill included | | slice 46 of 41,240 (0.11%), top 210 of 23,803 (0.88%), none moved or removed | | | none added, removed, moved or resized; 22 and 32 nets rerouted |  |  | sign-off `frozen` |
-| ECO: equivalence | proved | | B0 = A0 register by register, and B0 = RTL, at both levels | | | C1 = C0 outside the listed points, the patch = C1's synthesis, and C1 = the patched RTL, at both levels | a new layout; D0 = C1 outside the listed registers, and in lockstep at every output | a new layout; E0's RTL is D0's, file by file | `make equiv-b0-slice equiv-b0-top`; `c1-cone-slice`, `c1-eco-slice` and the same for the top; `c1-equiv-slice c1-equiv-top` |
-| spare cells | two islands within 25 um of every standard cell | | | | slice 55 islands (715 cells, 77.8 um²), top 87 (1,131 cells, 123.0 um²); second island at most 20.6 and 24.0 um | 10 and 11 spare cells taken, every other spare as in C0 | as C0's, all free; second island at most 21.0 and 24.0 um | as C0's, all free | `make c0-check-spares-slice c0-check-spares-top`, `c1-check-spares-slice c1-check-spares-top` |
-| hold buffers | at most 10% of cell area after B0 | slice 3.06%, top 3.02% | slice 3.05%, top 3.07% | slice 2.44%, top 6.82% | slice 2.56%, top 6.77% | the same cells | slice 6.81%, top 6.65% | slice 3.11%, top 6.89% | `make figures-slice figures-top` and the stepping's own |
-| slice utilization | 54% | 53.6% | 53.6% | 53.7% | 53.8% | 53.8% | 51.6% | 49.2% (`e0_utilization`) | sign-off placement |
-| die area | slice at most 15,550 um², block at most 160,000 um² | 15,445 and 158,479 um² | frozen | A0's outline | A0's outline | frozen | A0's outline | A0's outline | sign-off goals, `g1000-dropin`, `c0-dropin`, `c1-dropin` |
-| channels between slices | at most 10 um | 4.06 um | frozen | 4.06 um | 4.06 um | frozen | 4.06 um | 4.06 um | `make figures-top` |
-| clock transition at TT | at most 60 ps | slice 28.9 ps, top 25.7 ps | frozen tree | slice 24.5 ps, top 23.5 ps | slice 26.8 ps, top 24.8 ps | frozen tree: slice 26.8 ps, top 24.8 ps | slice 26.9 ps, top 25.3 ps | slice 29.6 ps, top 26.4 ps | sign-off clocks |
-| IR drop | slice 0.75%, top 2.25% from the bump map | slice 0.37%, top 1.43% | slice 0.37%, top 1.43% | slice 0.40%, top 1.59% | slice 0.37%, top 1.42% | slice 0.37%, top 1.42% | slice 0.37%, top 1.17% | slice 0.37%, top 1.14% | sign-off ir |
-| power at TT, workload | D0: slice 32.0 mW, block 260.4 mW | slice 35.9 mW, block 290.9 mW | slice 35.9 mW, block 290.9 mW | slice 39.9 mW, block 324.0 mW | slice 35.6 mW, block 289.3 mW | slice 35.6 mW, block 289.3 mW | slice 29.4 mW, block 239.3 mW (goals 32.0 and 260.4) | slice 28.7 mW, block 233.9 mW (goals 29.35 and 239.3) | sign-off power |
-| SLVT share | at most 25% | slice 2.5%, top 1.0% | slice 2.5%, top 1.0% | slice 5.6%, top 1.0% | slice 4.7%, top 0.8% | the same cells | slice 3.7%, top 1.0% | slice 5.0%, top 2.5% | `scripts/check_figures.py` |
-| timing views against the routed level | | slice within 0.13 ps; block up to 1.2 ps optimistic at every port | the same | slice within 0.19 ps; block within 1.0 ps but `scan_in[15]` (1.02 ps) | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | slice 1.02 to 1.06 ps at FF on 400 ports, 10.6 ps on `pe_part_valid` at SS; top 1.19 ps on `scan_in[21]` (`d0_views`, causes in run 024) | within 0.44 ps on every slice port and 0.06 ps on every top port | `make check-views`, `check-views-b0`, `g1000-check-views`, `c0-check-views`, `c1-check-views` |
-| descriptor latency | at most 13 cycles | 11 cycles on every port, asserted by the bench | same RTL | 11 cycles (11.0 ns), same RTL | same RTL | 11 cycles, asserted by the patched bench | 11 cycles, asserted by C1's bench | 11 cycles, asserted by C1's bench | bench `latency` |
-| workload throughput | at least 7,600 descriptors a kcycle | 7,979 | same RTL | 7,979 | 7,979 | 7,979 | 7,979 | 7,979 | sign-off goal |
-| cells, synthesis | slice 52,000, top 30,000 (estimates 26,000 and 15,000) | slice 34,782, top 15,515 | same netlists | slice 34,153, top 15,499 | slice 33,843, top 15,393 | slice 34,442, top 15,500 (the patched RTL, for the cones; the layout keeps C0's cells) | slice 27,110, top 15,428 | slice 25,502, top 15,454 | sign-off size |
-| cells, placed | block about 223,000 and 64 SRAMs | slice 41,240, top 23,803, block 353,723 with 56 SRAMs (293,704 at synthesis) | slice 41,286, top 24,013, block 354,301 | slice 41,433, top 27,407, block 358,871 | slice 42,179, top 27,808, block 365,240 | C0's | slice 38,997, top 28,185, block 340,161 | slice 33,807, top 28,463 | sign-off placement, levels |
-| scan shift | every chain | 36 top chains: 32 of 2,101 to 2,102 flip-flops through the slices, 4 of 1,742 to 1,743 | the same chains | all 36 chains | all 36 chains: 32 of 2,115 flip-flops through the slices, 4 of 1,764 | all 36 chains, on C0's chain lists | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | `make scan-sim-slice scan-sim-top` and the stepping's own |
-| four-state reset | no control output unknown | slice 8 and top 30 outputs known over 400 cycles | the same | the same | the same | the same | the same, and all 147 and 1,240 gate enables known | the same, and all 459 and 3,736 gate enables known | `make reset-x-slice reset-x-top` and the stepping's own |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | the same | the same | the patched bench: 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; as D0 | sign-off |
-| equivalence, routed netlists | proved | both levels | both levels | both levels | both levels | both levels, against the patched RTL | both levels, against D0's RTL | both levels, against D0's RTL (own proof of the slice inconclusive, `e0_equiv_own`) | sign-off equiv and rtl; `make c0-equiv-slice c0-equiv-top`, `c1-equiv-slice c1-equiv-top` |
+| level | A0 (run 017) | B0 (run 018) | 1 GHz grade (runs 019, 021) | C0 (runs 020, 021) | C1 (run 021) | D0 (run 023) | E0 (run 025) | F0 (run 026) |
+|---|---|---|---|---|---|---|---|---|
+| `rb_slice` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` |
+| `monza_rb` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` (019) and `--release` (021) | **signed off**, `--record` (020) and `--release` (021) | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` | **signed off**, `--record` and `--release` |
 
-Weaknesses known: E0's top holds by only +1.9 ps at FF, on a collector path (`pick_first_q[32]` to `base_q[4]`), since its last repair keeps 100 ps of setup in hand; E0's slice tree is 30 ps over its latency aim and its top's own power 0.12 mW over C1's, and its own checks that miss are listed above. D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.06 ps better than the routed slice on 400 ports at FF (`d0_views`), from the 4 ps of wire between the slice's `clk` pin and its root buffer. In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. the B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
+The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave the top 36 scan chains; C1's is that RTL with `eco/c1/rtl.patch`, D0's is C1's with `eco/d0/rtl.patch`, and E0's and F0's are D0's. From A0 to E0 the slice is 190.67 x 81.00 um (15,445 um²) and the block 233.75 x 677.97 um (158,479 um²); F0's slice is 176.26 x 81.00 um and its block 219.34 x 677.97 um. Both outlines have the slices against a 4 um port strip on the east edge, in which a buffer of the top stands on every PE port at its pin's height. The slice's own input buffers stand at its pins, so its timing views carry every wire inside the slice. The sizes are larger than the requirements' estimate because the slice has three merge banks: two reach only 7,074 descriptors a kcycle in the workload, and four add 4,852 cells a slice for no gain.
+
+| target | limit | A0 (run 017) | B0 (run 018) | 1 GHz grade (run 019) | C0 (runs 020, 021) | C1 (run 021) | D0 (runs 022, 023) | E0 (run 025) | F0 (run 026) | source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| setup at SS | met; 1.176 ns, the grade 1.000 ns | slice +68.4 ps, top +83.0 ps; +68.2 ps flat | slice +68.6 ps, top +83.0 ps; +68.4 ps flat | slice +59.3 ps, top +10.5 ps; +8.7 ps flat | slice +97.9 ps, top +121.1 ps; +95.9 ps flat | slice +97.9 ps, top +93.9 ps; +93.2 ps flat | slice +56.5 ps, top +81.0 ps; +56.4 ps flat | slice +82.1 ps, top +100.8 ps; +82.1 ps flat (goals +65 and +80) | slice +100.4 ps, top +100.5 ps; +100.4 ps flat (goals +70 and +80) | sign-off slack; `make flat-timing`, `flat-timing-b0`, `g1000-flat-timing`, `c0-flat-timing`, `c1-flat-timing` |
+| hold at SS and FF, func and shift | met; 5 ps, the others 10 ps | slice +7.7 ps, top +5.7 ps; +5.8 ps flat | slice +2.7 ps, top +0.7 ps; +0.7 ps flat | slice +7.5 ps, top +7.0 ps; +7.0 ps flat | slice +7.5 ps, top +6.8 ps; +4.6 ps flat (top), +7.4 ps inside the slices | slice +7.5 ps, top +6.8 ps; +4.6 ps flat (top), +7.5 ps inside the slices | slice +5.6 ps, top +4.4 ps; +4.4 ps flat | slice +7.4 ps, top +1.9 ps; +1.9 ps flat | slice +7.6 ps, top +4.3 ps; +4.2 ps flat | sign-off slack; the flat targets |
+| PE input hold at FF | met | +6.2 ps sign-off, +6.3 ps flat and on the views | +1.3 ps flat and on the views | +10.8 ps flat and on the views | +16.0 ps flat and on the views | +15.5 ps flat, +15.4 ps on the views | +14.0 ps flat, +12.8 ps on the views | +13.1 ps flat, +10.7 ps on the views (`e0_flat_pe_inputs`) | +18.2 ps flat, within 0.5 ps on the views | the flat targets, `b0-count` |
+| max transition at SS | 160 ps, the others 110 ps | slice 112.6 ps, top 141.0 ps | slice 98.7 ps, top 108.2 ps | 110 ps met at both levels | slice 98.6 ps, top 98.6 ps | slice 98.6 ps, top 98.6 ps | slice 99.4 ps, top 101.3 ps | slice 98.6 ps, top 106.5 ps | slice 98.7 ps, top 102.2 ps | sign-off electrical; `make b0-limits`, `c0-limits`, `c1-limits` |
+| ECO: cells added or moved | B0 at most 5% of each level; C1 none, fill included | | slice 46 of 41,240 (0.11%), top 210 of 23,803 (0.88%), none moved or removed | | | none added, removed, moved or resized; 22 and 32 nets rerouted |  |  | | sign-off `frozen` |
+| ECO: equivalence | proved | | B0 = A0 register by register, and B0 = RTL, at both levels | | | C1 = C0 outside the listed points, the patch = C1's synthesis, and C1 = the patched RTL, at both levels | a new layout; D0 = C1 outside the listed registers, and in lockstep at every output | a new layout; E0's RTL is D0's, file by file | a new layout on E0's netlists, held by checksum | `make equiv-b0-slice equiv-b0-top`; `c1-cone-slice`, `c1-eco-slice` and the same for the top; `c1-equiv-slice c1-equiv-top` |
+| spare cells | two islands within 25 um of every standard cell | | | | slice 55 islands (715 cells, 77.8 um²), top 87 (1,131 cells, 123.0 um²); second island at most 20.6 and 24.0 um | 10 and 11 spare cells taken, every other spare as in C0 | as C0's, all free; second island at most 21.0 and 24.0 um | as C0's, all free | slice 50 islands (650 cells, 70.7 um²), top 87 (1,131 cells); second island at most 20.8 and 24.0 um | `make c0-check-spares-slice c0-check-spares-top`, `c1-check-spares-slice c1-check-spares-top` |
+| hold buffers | at most 10% of cell area after B0 | slice 3.06%, top 3.02% | slice 3.05%, top 3.07% | slice 2.44%, top 6.82% | slice 2.56%, top 6.77% | the same cells | slice 6.81%, top 6.65% | slice 3.11%, top 6.89% | slice 3.33%, top 6.15% | `make figures-slice figures-top` and the stepping's own |
+| slice utilization | 54% | 53.6% | 53.6% | 53.7% | 53.8% | 53.8% | 51.6% | 49.2% (`e0_utilization`) | 53.4% | sign-off placement |
+| die area | slice at most 15,550 um², block at most 160,000 um² | 15,445 and 158,479 um² | frozen | A0's outline | A0's outline | frozen | A0's outline | A0's outline | slice 14,276.7 um² (goal 14,300), block 148,703.7 um² (goal 149,000) | sign-off goals, `g1000-dropin`, `c0-dropin`, `c1-dropin` |
+| channels between slices | at most 10 um | 4.06 um | frozen | 4.06 um | 4.06 um | frozen | 4.06 um | 4.06 um | 4.06 um | `make figures-top` |
+| clock transition at TT | at most 60 ps | slice 28.9 ps, top 25.7 ps | frozen tree | slice 24.5 ps, top 23.5 ps | slice 26.8 ps, top 24.8 ps | frozen tree: slice 26.8 ps, top 24.8 ps | slice 26.9 ps, top 25.3 ps | slice 29.6 ps, top 26.4 ps | slice 28.6 ps, top 25.1 ps | sign-off clocks |
+| IR drop | slice 0.75%, top 2.25% from the bump map | slice 0.37%, top 1.43% | slice 0.37%, top 1.43% | slice 0.40%, top 1.59% | slice 0.37%, top 1.42% | slice 0.37%, top 1.42% | slice 0.37%, top 1.17% | slice 0.37%, top 1.14% | slice 0.46%, top 1.22% | sign-off ir |
+| power at TT, workload | D0: slice 32.0 mW, block 260.4 mW | slice 35.9 mW, block 290.9 mW | slice 35.9 mW, block 290.9 mW | slice 39.9 mW, block 324.0 mW | slice 35.6 mW, block 289.3 mW | slice 35.6 mW, block 289.3 mW | slice 29.4 mW, block 239.3 mW (goals 32.0 and 260.4) | slice 28.7 mW, block 233.9 mW (goals 29.35 and 239.3) | slice 28.4 mW, block 231.7 mW (goals 28.70 and 234.0), the top's own 4.34 mW | sign-off power |
+| SLVT share | at most 25% | slice 2.5%, top 1.0% | slice 2.5%, top 1.0% | slice 5.6%, top 1.0% | slice 4.7%, top 0.8% | the same cells | slice 3.7%, top 1.0% | slice 5.0%, top 2.5% | slice 4.8%, top 1.5% | `scripts/check_figures.py` |
+| timing views against the routed level | | slice within 0.13 ps; block up to 1.2 ps optimistic at every port | the same | slice within 0.19 ps; block within 1.0 ps but `scan_in[15]` (1.02 ps) | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | within 1.0 ps on every port, `scan_in[15]` 0.73 ps | slice 1.02 to 1.06 ps at FF on 400 ports, 10.6 ps on `pe_part_valid` at SS; top 1.19 ps on `scan_in[21]` (`d0_views`, causes in run 024) | within 0.44 ps on every slice port and 0.06 ps on every top port | within 1.0 ps on every port of both levels | `make check-views`, `check-views-b0`, `g1000-check-views`, `c0-check-views`, `c1-check-views` |
+| descriptor latency | at most 13 cycles | 11 cycles on every port, asserted by the bench | same RTL | 11 cycles (11.0 ns), same RTL | same RTL | 11 cycles, asserted by the patched bench | 11 cycles, asserted by C1's bench | 11 cycles, asserted by C1's bench | 11 cycles, asserted by C1's bench | bench `latency` |
+| workload throughput | at least 7,600 descriptors a kcycle | 7,979 | same RTL | 7,979 | 7,979 | 7,979 | 7,979 | 7,979 | 7,979 | sign-off goal |
+| cells, synthesis | slice 52,000, top 30,000 (estimates 26,000 and 15,000) | slice 34,782, top 15,515 | same netlists | slice 34,153, top 15,499 | slice 33,843, top 15,393 | slice 34,442, top 15,500 (the patched RTL, for the cones; the layout keeps C0's cells) | slice 27,110, top 15,428 | slice 25,502, top 15,454 | E0's netlists | sign-off size |
+| cells, placed | block about 223,000 and 64 SRAMs | slice 41,240, top 23,803, block 353,723 with 56 SRAMs (293,704 at synthesis) | slice 41,286, top 24,013, block 354,301 | slice 41,433, top 27,407, block 358,871 | slice 42,179, top 27,808, block 365,240 | C0's | slice 38,997, top 28,185, block 340,161 | slice 33,807, top 28,463 | slice 33,739, top 27,865 | sign-off placement, levels |
+| scan shift | every chain | 36 top chains: 32 of 2,101 to 2,102 flip-flops through the slices, 4 of 1,742 to 1,743 | the same chains | all 36 chains | all 36 chains: 32 of 2,115 flip-flops through the slices, 4 of 1,764 | all 36 chains, on C0's chain lists | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | all 36 chains: 32 of 2,114 flip-flops, 4 of 1,764, with every gate open | `make scan-sim-slice scan-sim-top` and the stepping's own |
+| four-state reset | no control output unknown | slice 8 and top 30 outputs known over 400 cycles | the same | the same | the same | the same | the same, and all 147 and 1,240 gate enables known | the same, and all 459 and 3,736 gate enables known | the same, and all 431 and 3,512 gate enables known | `make reset-x-slice reset-x-top` and the stepping's own |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | the same | the same | the patched bench: 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; as D0 | C1's bench: 15 of 15; 100% and 100%; as E0 | sign-off |
+| equivalence, routed netlists | proved | both levels | both levels | both levels | both levels | both levels, against the patched RTL | both levels, against D0's RTL | both levels, against D0's RTL (own proof of the slice inconclusive, `e0_equiv_own`) | both levels, against D0's RTL | sign-off equiv and rtl; `make c0-equiv-slice c0-equiv-top`, `c1-equiv-slice c1-equiv-top` |
+
+Weaknesses known: F0's top holds by +4.3 ps at FF, on the spine's return path from `u_slice2` into `g_back[2].tap_result_q[46]`, its slice's tree reaches the registers 239 to 267 ps after the `clk` pin at SS, 13 ps later than E0's, and its outline does not take the place of A0's. E0's top holds by only +1.9 ps at FF, on a collector path (`pick_first_q[32]` to `base_q[4]`), since its last repair keeps 100 ps of setup in hand; E0's slice tree is 30 ps over its latency aim and its top's own power 0.12 mW over C1's, and its own checks that miss are listed above. D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.06 ps better than the routed slice on 400 ports at FF (`d0_views`), from the 4 ps of wire between the slice's `clk` pin and its root buffer. In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. The B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
 
 ## Building
 
@@ -73,7 +82,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make equiv-b0-slice`, `make equiv-b0-top` | each B0 netlist proved against its frozen A0 netlist and against the RTL |
 | `make g1000-final-slice`, `g1000-abstract-slice`, `g1000-final-top`, `g1000-abstract-top` | the 1 GHz grade's layouts and views under `build/g1000`; any A0 stage or own check with the prefix `g1000-` runs on the grade |
 | `make signoff-g1000` | the grade's whole sign-off runs and its own checks, among them `g1000-dropin` (A0's outline, pins and macro places) and `g1000-check-views` (1 ps) |
-| `make -k signoff` | every level of A0, B0, the grade, C0, C1, D0 and E0 from a clean checkout to GDS, the whole sign-off run of each, and the project's own checks on each |
+| `make -k signoff` | every level of A0, B0, the grade, C0, C1, D0, E0 and F0 from a clean checkout to GDS, the whole sign-off run of each, and the project's own checks on each |
 | `make release` | `make signoff`, then the release bars (`signoff run --release`) on both levels of every stepping |
 | `make flat-timing`, `make flat-timing-b0`, `make b0-count` | timing flat across both levels at SS and FF, against the top on the slice's views, and the changes B0's hold uncertainty and transition limit would need |
 | `make check-views`, `make check-views-b0` | each level's Liberty views against its routed level, port by port |
@@ -97,10 +106,13 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make e0-sources`, `e0-final-slice`, `e0-abstract-slice`, `e0-final-top`, `e0-abstract-top`, `signoff-e0` | stepping E0 under `build/e0`: D0's patched RTL copied and held to it file by file, its layouts with synthesis clock gates and gate clones, its whole sign-off runs on C1's patched bench, and its own checks with the prefix `e0-`, among them `e0-dropin` (against C0), `e0-check-views` (1 ps), `e0-flat-timing`, `e0-port-arcs` (no cell on a slice port path times one output from another, and D0's slice fails) and `e0-gate-checks` |
 | `make e0-trial-slice`, `e0-scan-hops`, `clock-latencies` | a placed or routed E0 slice's worst slack by unit with its gate enables by kind, and its power estimate; the shift paths between gated branches of D0's and E0's chains; the clock latency of every stepping's routed levels |
 | `make handoff-e0`, `e0-limits` | E0's hand-off folder, as D0's, and the check that every mode and corner of each E0 run read the 10 ps hold uncertainty and 110 ps limit |
-| `make manifest-a0`, `manifest-b0`, `manifest-g1000`, `manifest-c0`, `manifest-c1`, `manifest-d0`, `manifest-e0` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
-| `make rebuild-check-a0`, `rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c0`, `rebuild-check-c1`, `rebuild-check-d0`, `rebuild-check-e0` | a clone of the committed HEAD under `build/rebuild/`, whose own build folder makes the stepping's layouts and views, checked file by file against its manifest |
+| `make f0-final-slice`, `f0-abstract-slice`, `f0-final-top`, `f0-abstract-top`, `signoff-f0` | derivative F0 under `build/f0`: E0's netlists, stages and hints taken from E0's targets and held to `runs/manifests/f0_netlists.txt`, its layouts in the compact outline, its whole sign-off runs on C1's patched bench, and its own checks with the prefix `f0-`, among them `f0-check-views` (1 ps), `f0-flat-timing`, `f0-port-arcs`, `f0-gate-checks`, `f0-check-floorplan-top` and `f0-bumps` |
+| `make f0-trial-slice`, `f0-netlist-sums` | a placed, global-routed or routed F0 slice's worst slack by unit and its power on the workload, in `build/f0` or a trial folder under `build/` (`F0_DIR`); the checksums of E0's netlists, written once from E0's build |
+| `make handoff-f0`, `f0-limits` | F0's hand-off folder, as E0's, and the check that every mode and corner of each F0 run read the 10 ps hold uncertainty and 110 ps limit |
+| `make manifest-a0`, `manifest-b0`, `manifest-g1000`, `manifest-c0`, `manifest-c1`, `manifest-d0`, `manifest-e0`, `manifest-f0` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
+| `make rebuild-check-a0`, `rebuild-check-b0`, `rebuild-check-g1000`, `rebuild-check-c0`, `rebuild-check-c1`, `rebuild-check-d0`, `rebuild-check-e0`, `rebuild-check-f0` | a clone of the committed HEAD under `build/rebuild/`, whose own build folder makes the stepping's layouts and views, checked file by file against its manifest |
 
-`make signoff` runs the levels one after another. On this machine, with 8 threads, runs 021, 023 and 025 took these times:
+`make signoff` runs the levels one after another. On this machine, with 8 threads, runs 021, 023, 025 and 026 took these times:
 
 | stepping | layouts or ECO, and views | slice sign-off run | top sign-off run | own checks |
 |---|---|---|---|---|
@@ -109,6 +121,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | C1 | C0's, then 12 minutes | 12 to 17 minutes | about 48 minutes | about 20 minutes |
 | D0 (run 023) | about 12 minutes for the slice, 5 for the top | 15 minutes | about 48 minutes | about 25 minutes |
 | E0 (run 025) | about 3 minutes for the slice, 3 for the top | 15 minutes | about 50 minutes | about 20 minutes |
+| F0 (run 026) | E0's synthesis, then about 2 minutes for the slice and 4 for the top | 15 minutes (6 threads) | about 40 minutes | about 3 minutes |
 
 So `make signoff` takes about 8 hours one run at a time, and `make release` about 14, since it repeats each whole run with the release bars. A top's sign-off run goes one at a time, since it can take 36 GB; a slice's run or a layout can go beside it, as in run 021.
 
