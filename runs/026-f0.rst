@@ -37,6 +37,13 @@ Before any F0 layout, E0's routed levels were read for the causes of three of it
   120.7 to 133.5 ps), 18.9 and 14.1 ps ahead of the top's mean arrival with the slice's own
   137.9 ps counted. Without hold buffers their worst slacks were -1.4 and +2.9 ps.
 
+The same reading was tried on D0's routed levels for ``d0_flat_pe_inputs``. With D0's slice
+views rewritten to read tied inputs alone, the worst PE-input hold on the views moves from
+2.54 to 1.10 ps under flat timing at SS and from 1.16 to 1.10 ps at FF. The rest, 1.01 to
+1.26 ps on every PE input and the same within 0.03 ps on every port of one slice, sits at
+the slice's ``clk`` pin, where D0 has 5.7 ps of wire ahead of the root buffer; that was seen
+on one path and not proven. D0's views stay as released.
+
 The slice's trials
 ------------------
 

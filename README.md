@@ -27,7 +27,7 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 - `mutant_survivors`: one mutant survives at each level, and one more in the top of D0, E0 and F0; the locked bench tells none of them from the design.
 - `b0_limits` (a `tool:` row): sign-off takes no second transition limit and no hold uncertainty above the locked one from a variant's own file, so the B0 runs hold their 10 ps and 110 ps through the constraints, which `make b0-limits` checks.
 - `g1000_views`, `g1000_pe_buffers`: the grade's block views read `scan_in[15]` 1.02 ps off against 1.0 ps, and 210 of its PE port buffers stand off their pin's row after routing.
-- `d0_views`, `d0_flat_pe_inputs`, `d0_top_power`: D0's views read up to 1.06 ps off on 400 slice ports and 10.6 ps on `pe_part_valid`, its PE inputs read 2.5 ps apart between the views and flat timing, and its top's own power is 0.07 mW over C1's.
+- `d0_views`, `d0_flat_pe_inputs`, `d0_top_power`: D0's views read up to 1.06 ps off on 400 slice ports and 10.6 ps on `pe_part_valid`, its PE inputs read 2.5 ps apart between the views and flat timing (1.4 ps of it from the tied-input reading that F0 removes, run 026), and its top's own power is 0.07 mW over C1's.
 - `e0_utilization`, `e0_pe_output_holds`, `e0_flat_pe_inputs`, `e0_top_power`: E0 fills 49.2% of A0's core, 24 of its top's PE outputs have a hold buffer ahead of their port buffer, its PE inputs read 2.4 ps apart between the views and flat timing, and its top's own power is 4.494 mW. F0 removes each at its cause.
 - `e0_equiv_own`: the project's own proof of E0's routed slice ends inconclusive, where sign-off's equivalence passes. F0 adds no proof of its own.
 
