@@ -1,0 +1,368 @@
+diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
+--- a/tb/bench_pkg.sv
++++ b/tb/bench_pkg.sv
+@@ -74,6 +74,11 @@
+     logic [31:0] late_row;
+     int          late_cycles;
+     logic        park;
++    logic        lone_partials;
++    logic        trail_enable;
++    int          trail_count;
++    int          trail_delay;
++    logic        offer_in_reset;
+     logic [31:0] seed;
+   } pe_settings_t;
+ 
+@@ -92,6 +97,11 @@
+     settings.late_row = '0;
+     settings.late_cycles = 0;
+     settings.park = 1'b0;
++    settings.lone_partials = 1'b0;
++    settings.trail_enable = 1'b0;
++    settings.trail_count = 0;
++    settings.trail_delay = 0;
++    settings.offer_in_reset = 1'b0;
+     settings.seed = 32'h5EED_0000 + index;
+     return settings;
+   endfunction
+diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
+--- a/tb/monza_rb_tb.sv
++++ b/tb/monza_rb_tb.sv
+@@ -11,6 +11,10 @@
+   // test_mode takes out the two synchronizer stages
+   localparam int BYPASS_EDGES = 2;
+ 
++  // edges after r, the first edge that samples rst_n low, from which a port takes no transfer
++  localparam int PTR_CLOSED_EDGE = 2;
++  localparam int PART_CLOSED_EDGE = 4;
++
+   localparam int RESET_SETTLE = 8;
+   localparam int STALL_LIMIT = 6000;
+ 
+@@ -164,6 +168,7 @@
+   int          t0 = 0;
+   logic        in_service = 1'b0;
+   int          reset_edges = 0;
++  int          reset_edge = 0;
+   int          errors = 0;
+   int          error_limit = 8;
+   int          last_activity = 0;
+@@ -179,6 +184,11 @@
+   int          first_ptr_edge = -1;
+   int          first_part_edge [SLICES];
+ 
++  // offers held through a reset, and the last transfers seen in it, in edges after r
++  logic        offer_in_reset = 1'b0;
++  int          ptr_open_last = -1;
++  int          part_open_last = -1;
++
+   // results sink
+   int          sink_mode = 0;
+   int          sink_rate = 256;
+@@ -652,6 +662,34 @@
+       fail($sformatf("status_flags %b before any input was accepted", status_flags));
+   endfunction
+ 
++  // valid is held high on every port through the reset, so a ready seen high is a transfer
++  function automatic void watch_ports_in_reset();
++    int since, part_closed;
++    since = cycle - reset_edge;
++    part_closed = PART_CLOSED_EDGE - (test_mode ? BYPASS_EDGES : 0);
++    if (since == 0) begin
++      ptr_open_last = -1;
++      part_open_last = -1;
++    end
++
++    if (ptr_valid && ptr_ready !== 1'b0) ptr_open_last = since;
++    if (since >= PTR_CLOSED_EDGE) begin
++      if (ptr_valid !== 1'b1)
++        fail($sformatf("bench: s_axis_ptr_tvalid not held high at edge r + %0d", since));
++      else if (ptr_ready !== 1'b0)
++        fail($sformatf("s_axis_ptr_tready %b with tvalid high at edge r + %0d, in reset", ptr_ready, since));
++    end
++
++    for (int n = 0; n < SLICES; n++) begin
++      if (part_valid[n] && part_ready[n] !== 1'b0 && since > part_open_last) part_open_last = since;
++      if (since < part_closed) continue;
++      if (part_valid[n] !== 1'b1)
++        fail($sformatf("bench: pe%0d_part_valid not held high at edge r + %0d", n, since));
++      else if (part_ready[n] !== 1'b0)
++        fail($sformatf("pe%0d_part_ready %b with valid high at edge r + %0d, in reset", n, part_ready[n], since));
++    end
++  endfunction
++
+   function automatic void check_unknowns();
+     if ($isunknown({ptr_ready, res_valid, status_flags}))
+       fail("unknown value on s_axis_ptr_tready, m_axis_res_tvalid or status_flags");
+@@ -979,12 +1017,16 @@
+     end
+ 
+     if (!rst_n) begin
+-      if (reset_edges == 0) flush_bench();
++      if (reset_edges == 0) begin
++        flush_bench();
++        reset_edge = cycle;
++      end
+       reset_edges++;
+       in_service = 1'b0;
+       last_activity = cycle;
+       if (reset_edges > RESET_SETTLE) check_in_reset();
+-      ptr_valid <= 1'b0;
++      if (offer_in_reset) watch_ports_in_reset();
++      ptr_valid <= ptr_valid && offer_in_reset;
+     end else begin
+       if (!in_service) begin
+         in_service = 1'b1;
+@@ -1486,6 +1528,184 @@
+     expect_flags("range after a reset in mid-range", 6'b001000);
+   endtask
+ 
++  function automatic string edge_after_reset(int since);
++    return (since < 0) ? "none" : $sformatf("r + %0d", since);
++  endfunction
++
++  // Mid-traffic resets at several phases of a long range, with every port offering through the
++  // reset. Each range that follows is offered from the first cycle after its release.
++  task automatic test_reset_ports();
++    localparam int PHASES = 9;
++    logic [31:0] first_row;
++    int          phase, low_edges, port, shift, sent, config_edge;
++
++    all_pe(8, 20, 64);
++    reset_block();
++    wait_cycles(PTR_READY_EDGE);
++    for (int i = 0; i < 2 * PHASES; i++) begin
++      test_mode = i >= PHASES;
++      shift = test_mode ? BYPASS_EDGES : 0;
++      phase = 10 * (i % PHASES);
++      low_edges = 5 + i % 4;
++      port = i % SLICES;
++
++      // a long range streaming in
++      first_row = random_first_row();
++      lengths.delete();
++      random_rows(3000, 0, 24);
++      sent = cycle;
++      send_range(first_row, random32(), 16);
++      wait_cycles(phase);
++
++      // every cluster keeps a stray on offer through the reset
++      for (int n = 0; n < SLICES; n++) begin
++        inject_row[n] = first_row + 32'd100000 + 32'(n);
++        inject_value[n] = 32'h3F80_0000;
++        pe_settings[n].offer_in_reset = 1'b1;
++      end
++      offer_in_reset = 1'b1;
++      reset_assert(low_edges);
++      config_edge = (last_config_edge > sent) ? last_config_edge : reset_edge;
++
++      lengths.delete();
++      random_rows(200, 10, 40);
++      make_pointers(random32() % (1 << 28));
++      send_config(random_first_row(), lengths.size(), random32(), 16);
++      send_pointers();
++      for (int n = 0; n < SLICES; n++) inject_stray(n, inject_row[n], inject_value[n]);
++      reset_release();
++      offer_in_reset = 1'b0;
++      for (int n = 0; n < SLICES; n++) pe_settings[n].offer_in_reset = 1'b0;
++
++      check_first_accesses(port);
++      for (int n = 0; n < SLICES; n++)
++        if (n != port && first_part_edge[n] - t0 != PART_READY_EDGE - shift)
++          fail($sformatf("pe%0d: partial offered from the first cycle taken at t0 + %0d, expected t0 + %0d",
++                         n, first_part_edge[n] - t0, PART_READY_EDGE - shift));
++      $display("reset_ports: test_mode %0d, r = %0d, %0d edges after the configuration beat, t0 = r + %0d; last transfer from r on: s_axis_ptr %s, pe_part %s; first after t0: s_axis_ptr t0 + %0d, pe%0d_part t0 + %0d",
++               test_mode, reset_edge, reset_edge - config_edge,
++               t0 - reset_edge, edge_after_reset(ptr_open_last), edge_after_reset(part_open_last),
++               first_ptr_edge - t0, port, first_part_edge[port] - t0);
++      wait_drained();
++      check_flags();
++    end
++    test_mode = 1'b0;
++  endtask
++
++  // a range that has not closed after limit cycles is reported, and the block reset to go on
++  task automatic wait_closed(int closed, int limit, string name);
++    int waited;
++    waited = 0;
++    while (ranges_closed == closed && waited < limit) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (ranges_closed == closed) begin
++      fail($sformatf("%s did not drain within %0d cycles", name, limit));
++      reset_block();
++    end
++  endtask
++
++  // A stray for row q, or for the row of the next tag at q's bank and entry, follows the beat
++  // with q's last partial by delay idle cycles. Then a range of split rows over the same entries.
++  task automatic stray_after_row(int n, int delay, logic other_tag);
++    localparam int DRAIN_LIMIT = 2000;
++    logic [31:0] first_row, row, address;
++    row_state_t  state;
++    longint      start_position;
++    int          count, start, offset, p, closed, waited, last_edge, stray_edge, records;
++    logic        found, flag;
++
++    count = 64 * n + 63;
++    start = (n == 0) ? 1 : 64 * n;
++    offset = 3 * random_between(1, 20) + delay % 3;
++    p = 64 * n + offset;
++
++    // q holds 51 nonzeros from at most 13 past a cut, which is four chunks of 16
++    lengths.delete();
++    random_rows(count, 0, 5);
++    do begin
++      start_position = 0;
++      for (int k = start; k < p; k++) begin
++        lengths[k - 1] = longint'(random_between(0, 5));
++        start_position += lengths[k - 1];
++      end
++    end while (start_position % 16 > 13);
++    lengths[p - 1] = 51;
++
++    // q's partials last on their port, one a beat, and the stray after them
++    first_row = random_first_row();
++    row = first_row + 32'(p) - 32'd1;
++    pe_settings[n].lone_partials = 1'b1;
++    pe_settings[n].late_enable = 1'b1;
++    pe_settings[n].late_row = row;
++    pe_settings[n].late_cycles = 60;
++    pe_settings[n].trail_enable = 1'b1;
++    pe_settings[n].trail_count = 4;
++    pe_settings[n].trail_delay = delay;
++    inject_row[n] = other_tag ? row + 32'(1 << TAG_LOW) : row;
++    inject_value[n] = 32'h3F80_0000;
++    closed = ranges_closed;
++    send_range(first_row, random32(), 16);
++
++    found = 1'b0;
++    last_edge = -1;
++    waited = 0;
++    while (ranges_closed == closed && waited < DRAIN_LIMIT) begin
++      @(negedge clk);
++      waited++;
++      address = address_of(row);
++      if (!range_open || !is_split_row(address, row)) continue;
++      state = rows[address];
++      if (!found && state.chunks != 4) fail($sformatf("bench: row %0d has %0d chunks, not 4", row, state.chunks));
++      found = 1'b1;
++      if (last_edge < 0 && state.partials == 4) begin
++        last_edge = cycle;
++        if (pe_pending[n] != 1)
++          fail($sformatf("bench: pe%0d holds %0d partials after the last of row %0d, expected the stray alone", n, pe_pending[n], row));
++      end
++    end
++    if (ranges_closed == closed) begin
++      fail($sformatf("range with row %0d did not drain within %0d cycles", row, DRAIN_LIMIT));
++      reset_block();
++    end
++    wait_drained();
++    pe_settings[n].lone_partials = 1'b0;
++    pe_settings[n].late_enable = 1'b0;
++    pe_settings[n].trail_enable = 1'b0;
++
++    stray_edge = (cause_count[FLAG_STRAY] > 0) ? cause_last[FLAG_STRAY] : -1;
++    if (stray_edge - last_edge - 1 != delay)
++      fail($sformatf("bench: stray sent %0d idle cycles after the last partial of row %0d, not %0d",
++                     stray_edge - last_edge - 1, row, delay));
++    flag = status_flags[FLAG_STRAY];
++    if (status_flags !== 6'b010000)
++      fail($sformatf("stray for row %0d, %0d cycles after the last partial of row %0d: status_flags %b, expected 010000",
++                     inject_row[n], delay, row, status_flags));
++
++    // every row of stripe n split, so q's entry opens again
++    lengths.delete();
++    random_rows(count, 0, 5);
++    for (int k = start; k <= count; k++) lengths[k - 1] = longint'(random_between(17, 31));
++    closed = ranges_closed;
++    records = records_total;
++    send_range(random_first_row(), random32(), 16);
++    wait_closed(closed, DRAIN_LIMIT, $sformatf("range after the stray for row %0d", inject_row[n]));
++    wait_drained();
++    check_flags();
++    $display("strays: slice %0d, q at position %0d (bank %0d, entry %0d), stray for q%s %0d cycles after q's last partial at edge %0d: status_flags[4] %b, %0d records in the next range",
++             n, p, bank_of(32'(p)), entry_of(32'(p)), other_tag ? $sformatf(" + %0d", 1 << TAG_LOW) : "",
++             stray_edge - last_edge - 1, last_edge, flag, records_total - records);
++  endtask
++
++  task automatic test_strays();
++    all_pe(8, 8, 64);
++    reset_block();
++    for (int other_tag = 0; other_tag < 2; other_tag++)
++      for (int delay = 0; delay <= 10; delay++)
++        for (int k = 0; k < 2; k++) stray_after_row((delay + 3 * other_tag + 4 * k) % SLICES, delay, other_tag == 1);
++  endtask
++
+   task automatic test_stripes();
+     int queued, held, started, steps, counts [5];
+     counts = '{1, 63, 64, 65, 100};
+@@ -2132,6 +2352,8 @@
+     else if (test_name == "banks") test_banks();
+     else if (test_name == "corners") test_corners();
+     else if (test_name == "random") test_random();
++    else if (test_name == "strays") test_strays();
++    else if (test_name == "reset_ports") test_reset_ports();
+     else fail($sformatf("unknown test %s", test_name));
+ 
+     wait_drained();
+diff -ruN a/tb/pe_cluster.sv b/tb/pe_cluster.sv
+--- a/tb/pe_cluster.sv
++++ b/tb/pe_cluster.sv
+@@ -37,6 +37,7 @@
+   logic [63:0] random_state = 64'd0;
+   logic        offering = 1'b0;
+   int          in_beat = 0;
++  int          trail_sent = 0;
+ 
+   initial begin
+     desc_credit = 1'b0;
+@@ -160,7 +161,7 @@
+     if (outbox.size() == 0 || outbox[0].due > now) return 1'b0;
+ 
+     first = outbox[0];
+-    two = outbox.size() > 1 && outbox[1].due <= now && shape < 3;
++    two = outbox.size() > 1 && outbox[1].due <= now && shape < 3 && !settings.lone_partials;
+     if (two && settings.spaced && outbox[1].row == first.row) two = 1'b0;
+     if (two) begin
+       second = outbox[1];
+@@ -197,14 +198,35 @@
+       random_state = {32'd0, settings.seed};
+       offering = 1'b0;
+       in_beat = 0;
++      trail_sent = 0;
+       now = 0;
+       desc_credit <= 1'b0;
+-      part_valid <= 1'b0;
+-      part_keep <= '0;
+-      part_stray <= '0;
++
++      // the inject stray stays on offer through the reset
++      part_valid <= settings.offer_in_reset;
++      part_keep <= {1'b0, settings.offer_in_reset};
++      part_stray <= {1'b0, settings.offer_in_reset};
++      if (settings.offer_in_reset) part_data <= {64'hDEAD_BEEF_DEAD_BEEF, inject_row, inject_value};
+     end else begin
+       now++;
+ 
++      // the inject stray follows the trail_count-th partial of late_row by trail_delay idle cycles
++      if (offering && part_ready && settings.trail_enable) begin
++        for (int lane = 0; lane < 2; lane++) begin
++          if (part_keep[lane] && !part_stray[lane] && part_data[64 * lane + 32 +: 32] == settings.late_row) begin
++            trail_sent++;
++            if (trail_sent == settings.trail_count) begin
++              partial.due = now + settings.trail_delay;
++              partial.row = inject_row;
++              partial.value = inject_value;
++              partial.stray = 1'b1;
++              queue_partial(partial);
++            end
++          end
++        end
++      end
++      if (!settings.trail_enable) trail_sent = 0;
++
+       if (offering && part_ready) begin
+         offering = 1'b0;
+         in_beat = 0;
