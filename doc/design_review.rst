@@ -134,10 +134,10 @@ Found during design
      - fix or reason for none
      - covered by
    * - D1
-     - A stray partial reaches an entry that is open for a split row before that row's first update, or was queued before its row completed and reaches the freed entry. It is taken as the entry's first update and writes its own tag, so the row's own partials are then dropped as strays, the row never completes and the range does not drain until reset.
-     - low
-     - None. The flag is always set, so the fault is seen. A fix needs the tag at the entry's opening, either as an operation in the bank ahead of any partial or as a tag store of 1,536 flip-flops a slice, and only a faulty PE cluster reaches the case. The interface states the behaviour.
-     - ``reset``: strays of every other kind, each dropped and flagged
+     - A stray partial reaches an entry that is open for a split row before that row's first update, or was queued before its row completed and reaches the freed entry. In the first case it is taken as the entry's first update and writes its own tag, so the row's own partials are then dropped as strays, the row never completes and the range does not drain until reset. In the second, A0 to E0 merge it into the freed entry without the flag, and the next row to open that entry takes its value into its sum or, with another tag, never completes.
+     - medium
+     - F0 closes the freed entry. Its banks merge a partial that reads a count of 0 only while the sequencer holds the entry open and no update ahead of it in the loop has just freed it, and drop any other as a stray with the flag. A0 to E0 merge such a partial into the freed entry without the flag. The open entry's case stays in every stepping, and the row's own partials set the flag. Its fix needs the tag at the entry's opening, either as an operation in the bank ahead of any partial or as a tag store of 1,536 flip-flops a slice, and only a faulty PE cluster reaches the case. The interface states the behaviour.
+     - ``reset``: strays of every other kind, each dropped and flagged. ``strays`` (F0's bench): a stray with its row's tag or another, 0 to 10 idle cycles after the row's last partial, each dropped and flagged, and the next range over the same entries run exactly
 
 After the first full pass
 -------------------------

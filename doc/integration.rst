@@ -248,7 +248,7 @@ C0 is a new base-layer stepping of the same RTL at 1.176 ns, laid out afresh wit
 C1 changes two things that the chip sees:
 
 - **PE cluster.** Each slice holds 32 descriptor credits after reset, and after every reset, instead of 16. A PE cluster on a C1 block must hold a descriptor queue of 32 entries and return a credit for each descriptor that it takes, as before. A cluster with 16 entries must not be paired with C1.
-- **Software.** ``status_flags`` holds the flags of the range in flight. The accepted configuration beat of each range clears them, and a configuration's own flags (bits 0 and 5) are set one cycle after it and kept. Software reads the flags of a range after its closing beat and before it sends the next configuration beat, without resetting the block. On A0, B0, the grade and C0 the flags stay set until reset.
+- **Software.** ``status_flags`` holds the flags of the range in flight. The accepted configuration beat of each range clears them, and a configuration beat's own flag (bit 0) is set one cycle after it and kept. Software reads the flags of a range after its closing beat and before it sends the next configuration beat, without resetting the block. On A0, B0, the grade and C0 the flags stay set until reset.
 
 Every other figure of *Monza-RB interface* holds for both steppings, latency and throughput included. C0's scan chains carry the spare flip-flops, so each of the 32 chains through the slices holds 2,115 flip-flops and each of the top's own four 1,764, and a load takes 2,115 edges; C1 keeps C0's chains, their order and their inversion (``scan/`` in each hand-off folder). The spare cells that later ECOs can use are listed island by island in the spare map (``doc/spare_map.rst``, which ``make spare-map`` writes with ``scripts/spare_map.py`` from the routed C0 layouts and C1's spare lists), with the cells that C1 has taken. Every standard cell of C0 has two islands within 25 um (``make c0-check-spares-slice c0-check-spares-top``).
 

@@ -168,7 +168,7 @@ The pointer beats carry ``row_ptr[first_row]`` to ``row_ptr[first_row + N]``, th
 
 A range ends at the beat with ``tlast`` or at the beat that carries pointer N, whichever comes first. Beats after pointer N are accepted and dropped up to and including the beat with ``tlast``.
 
-``s_axis_ptr_tready`` is low for one cycle after every configuration beat, while it is decoded, and for one cycle after the eighth pointer beat of each stripe that the range continues past, while the next stripe's header is sent. The header of stripe 0 goes out with the range's first pointer beat, so it costs no cycle.
+``s_axis_ptr_tready`` is low for one cycle after the first beat of every packet, while it is decoded, whether or not that beat has ``tuser`` = 1, and for one cycle after the eighth pointer beat of each stripe that the range continues past, while the next stripe's header is sent. The header of stripe 0 goes out with the range's first pointer beat, so it costs no cycle. Beats that are dropped are accepted one a cycle: those after pointer N, and those after the first beat of a rejected packet or of a packet whose first beat has ``tuser`` = 0.
 
 Stripes and slices
 ------------------
@@ -233,7 +233,7 @@ Latency
 
 A pointer beat that completes a chunk, accepted at rising edge t when the slice is otherwise idle and holds a descriptor credit, gives that chunk's descriptor with ``pe<n>_desc_valid`` high for exactly the cycle that ends at rising edge t + 11. This figure is the same on every port and for every slice. A stripe's last beat completes its last chunk as well. A beat that completes several chunks gives one descriptor a cycle, the first at t + 11.
 
-The figure holds when the slice's FIFO, cutter and sequencer hold nothing older, a credit is available, and the entry of a new split row is free. Otherwise the descriptor waits for those, and descriptors of one slice never overtake each other.
+The figure holds when the slice's FIFO, cutter and sequencer hold nothing older, a credit is available, and the entry of a new split row is free. Otherwise the descriptor waits for those, and descriptors of one slice never overtake each other. The beats of one slice pass its cutter in order, each for one cycle for every chunk that it completes and for at least one cycle. A beat that completes k chunks therefore delays every later beat of its slice by k - 1 cycles, until a gap in that slice's beats takes the delay up. With beats back to back, for example, the beats behind one that completes three chunks give their descriptors at t + 13 from their own accepting edges.
 
 Partials
 --------
@@ -257,7 +257,7 @@ Partials
      - row 1
      - row number of lane 1
 
-``pe<n>_part_keep`` bit i marks lane i as present. A beat with keep 0 is accepted and does nothing. A row's partials may be returned in any order and any time after its descriptors.
+``pe<n>_part_keep`` bit i marks lane i as present. A beat with keep 0 is accepted and merges nothing. A row's partials may be returned in any order and any time after its descriptors. A PE cluster must return each partial without waiting for a later descriptor, because the first chunk of a split row, and every descriptor behind it, waits until the older row in its entry completes.
 
 Merging
 -------
@@ -290,9 +290,11 @@ A row's partials are added in the order in which they enter its bank. Within one
 
 FP32 addition is IEEE 754 binary32 with rounding to nearest, ties to even, with these exceptions. A subnormal input is taken as a zero of the same sign, and a subnormal result is returned as a zero of the same sign. Any NaN input, and the sum of infinities of opposite sign, give the quiet NaN 0x7FC00000. A finite result too large for binary32 gives an infinity of its sign. The sum of two zeros of opposite sign is +0.0.
 
-A partial whose row has no open entry, whose entry is open for a row with another tag, or whose row belongs to another slice's stripes (p[8:6] differs from the slice's number) is dropped and sets ``status_flags[4]``.
+A partial is a stray, and is dropped and sets ``status_flags[4]``, when its row belongs to another slice's stripes (p[8:6] differs from the slice's number), when its entry is not open as the partial enters the slice, or when its bank finds the entry holding a row with another tag.
 
-The tag is written by the first update of an entry, so a wrong partial is seen as such only once the entry's own row has had an update. A stray partial that reaches an open entry before its row's first update, or that was queued before its row completed and reaches the freed entry after, is taken as that entry's first update. The row's own partials are then dropped as strays and set ``status_flags[4]``, the row does not complete, and the range does not drain until reset. A PE cluster that returns only the partials that its descriptors ask for never meets this case.
+The tag is written by the first update of an entry, which is a partial or the row's close. A stray partial whose entry is still open as it enters the slice passes the intake's check and is queued to its bank, where it can reach the entry up to about ten cycles after the last partial of the entry's row has freed it. A0 to E0 take every update that reads a count of 0 as the entry's first, so such a partial is merged into the freed entry without setting ``status_flags[4]``. Its range drains, and the next row to open that entry takes the stray's value into its sum or, with another tag, has its own partials dropped and its range does not drain until reset. In F0 a partial that reads a count of 0 is merged only while the sequencer holds the entry open for a row and no update ahead of it in the bank's loop has just freed the entry, and is otherwise dropped as a stray. A partial that reaches its entry after the entry's row has completed is then dropped with ``status_flags[4]`` as long as the entry has not opened again, and the next range runs exactly.
+
+In every stepping a wrong tag is seen only once the entry's own row has had an update. A stray partial (one with another tag, or an older row's partial after its entry has opened for a newer row) that reaches an open entry before the row's first update is taken as that entry's first update. The row's own partials and close are then dropped as strays and set ``status_flags[4]``, the row does not complete, and the range does not drain until reset. A PE cluster that returns only the partials that its descriptors ask for never meets these cases.
 
 Each bank takes one operation a cycle. Partials are taken first, in arrival order. A close takes a cycle in which its bank has no partial waiting, or is applied together with a partial of the same row that finds the close waiting. A second operation on the same entry waits at least one cycle after the first, so one row merges at most one partial every two cycles. When both lanes of a beat go to the same bank, lane 1 enters one cycle after lane 0.
 
@@ -333,7 +335,7 @@ A range with no split row gives a packet of only the closing beat, with a count 
 Configuration and drain
 -----------------------
 
-A configuration beat is accepted only when the previous range has drained: every stripe has been dispatched, every slice is idle (FIFO, cutter, sequencer, open entries, close queues, merge banks and result queue all empty), every FIFO credit is back, the collector is empty and the previous packet's closing beat has been sent. ``s_axis_ptr_tready`` is low until then, and rises in the cycle after the closing beat's transfer. Entries still open wait for their partials, so a late partial of range A is always merged and written with A's ``result_base``.
+A configuration beat is accepted only when the previous range has drained: every stripe has been dispatched, every slice is idle (FIFO, cutter, sequencer, open entries, close queues, merge banks and result queue all empty), every FIFO credit is back, the collector is empty and the previous packet's closing beat has been sent. ``s_axis_ptr_tready`` is low until then. The ingress clears its range state at the edge at which the closing beat transfers, and its ready register rises one edge later, so ``s_axis_ptr_tready`` is first high in the second cycle after that transfer and a configuration beat that waits is accepted at the second edge after it. A partial beat, even one with keep 0 or with stray partials alone, keeps its slice from being idle for at least the cycle in which the slice takes it in. It can therefore take ``s_axis_ptr_tready`` low at the fifth edge after its transfer, between ranges too, for a cycle for each such beat. Entries still open wait for their partials, so a late partial of range A is always merged and written with A's ``result_base``.
 
 Malformed input
 ---------------
@@ -357,20 +359,43 @@ Malformed input
      - a pointer lower than the one before it
      - that row holds 0 nonzeros
    * - 4
-     - a partial with no open entry, a wrong tag or a wrong slice
+     - a stray partial (see Merging)
      - the partial is dropped
    * - 5
      - a packet whose first beat has ``tuser`` = 0
      - the packet is dropped up to ``tlast``
 
-In stepping C1 the flags belong to the range in flight. The rising edge at which a configuration beat is accepted clears every flag, and a flag whose condition is met in the cycle that ends at that edge is set at the same edge, so it stays set. Since a configuration beat's own flags (bits 0 and 5) are set at the edge after the one that accepts it, they belong to its range and are kept. Flags set during a range stay set until the next configuration beat is accepted or reset, so software reads the flags of the range in flight without resetting the block. A packet whose first beat has ``tuser`` = 0 is no configuration beat and clears nothing. A0, B0, the 1 GHz grade and C0 keep every flag until reset.
+Flags 1 and 2 are set at the edge that accepts the beat, and flags 0, 3 and 5 at the edge after that. Flag 4 is set at the fifth edge after the transfer of the partial's beat at the earliest, and later for a partial that its bank drops.
 
-After any of these the next good range runs exactly. A configuration beat with ``tuser`` = 1 that arrives inside a packet is taken as a pointer beat, since only a packet's first beat is a configuration.
+In stepping C1 the flags belong to the range in flight. The rising edge at which a configuration beat is accepted clears every flag, and a flag whose condition is met in the cycle that ends at that edge is set at the same edge, so it stays set. A configuration beat's own flag (bit 0) is set one edge after the clear, so it belongs to its range and is kept. Flags set during a range stay set until the next configuration beat is accepted or reset, so software reads the flags of the range in flight without resetting the block. A packet whose first beat has ``tuser`` = 0 is no configuration beat and clears nothing. A0, B0, the 1 GHz grade and C0 keep every flag until reset.
+
+After any of these the next good range runs exactly, except after the stray partials that Merging names as taken into an entry. A configuration beat with ``tuser`` = 1 that arrives inside a packet is taken as a pointer beat, since only a packet's first beat is a configuration.
 
 Reset
 -----
 
-The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's outputs are at their reset values from edge r + 2 and the slices' from edge r + 4, so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. While reset is asserted, and until the cycle named below, ``s_axis_ptr_tready`` and every ``pe<n>_part_ready`` are low, ``m_axis_res_tvalid`` and every ``pe<n>_desc_valid`` are low, and ``status_flags`` is 0 until a transfer sets a flag. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16, and at 32 in C1.
+The block has one clock domain and one reset. ``rst_n`` is synchronized in two stages (bypassed when ``test_mode`` is 1), and every flip-flop is reset synchronously from there. If ``rst_n`` is first sampled low at edge r, the top's flip-flops take reset at edge r + 2 and the slices' at edge r + 4 (r and r + 2 with ``test_mode`` high), so ``rst_n`` must be held low for at least five cycles. At power-up the outputs are unknown until then. Each port is closed from the edge that the table below gives, and takes no transfer from that edge on until it opens after reset. ``status_flags`` is 0 from the top's reset edge until a transfer sets a flag. A reset in mid-traffic drops every beat, descriptor, partial and record in flight, and the result packet in progress ends without its closing beat. Descriptor credits restart at 16, and at 32 from C1 on.
+
+.. list-table:: Edge from which each port is closed, with ``rst_n`` first sampled low at edge r (``test_mode`` high in parentheses)
+   :header-rows: 1
+
+   * - port
+     - A0 to E0
+     - F0
+   * - ``s_axis_ptr``
+     - r + 3 (r + 1)
+     - r + 2 (r + 1)
+   * - ``pe<n>_part``
+     - r + 5 (r + 3)
+     - r + 4 (r + 2)
+   * - ``m_axis_res``
+     - r + 3 (r + 1)
+     - r + 3 (r + 1)
+   * - ``pe<n>_desc``
+     - r + 5 (r + 3)
+     - r + 5 (r + 3)
+
+In A0 to E0 ``s_axis_ptr_tready`` and ``pe<n>_part_ready`` are registers that clear at the edge at which their level takes reset, so a beat can still transfer at that edge and is dropped. F0 gates ``s_axis_ptr_tready`` with the synchronizer's second stage and ``pe<n>_part_ready`` with the slice's reset register, which closes each input port at its level's reset edge. With ``test_mode`` high the top takes ``rst_n`` straight from the pin at edge r, which no register sees earlier, so in every stepping a pointer beat offered in the cycle that ends at r still transfers at r and is dropped.
 
 The merge macros are not reset, so each bank writes every entry free after reset before the slice accepts a partial.
 

@@ -156,6 +156,62 @@ Slice units
    * - ``rb_result_queue``
      - merged rows of the banks to the top, with credits, taking the first ready bank after the one taken last in cyclic order
 
+``rb_slice`` is delivered as a partition of its own and builds for two to four merge banks (``NUM_BANKS``).
+
+.. list-table:: ``rb_slice`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's slice reset register, registered once more in the slice
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan shift enable and the slice's four chains
+   * - ``sp_valid``, ``sp_data``, ``sp_header``, ``sp_end``, ``sp_lanes``
+     - in
+     - 1, 256, 1, 1, 3
+     - spine beat (see Spine beats), each beat costing one of 64 FIFO credits
+   * - ``sp_credit``
+     - out
+     - 1
+     - one FIFO credit back for each cycle high
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 64
+     - one merged row a cycle, the FP32 sum in bits 31:0 and the row number in bits 63:32, each costing one of 4 result credits
+   * - ``res_credit``
+     - in
+     - 1
+     - one result credit back for each cycle high
+   * - ``status_idle``
+     - out
+     - 1
+     - high while the slice holds no work
+   * - ``status_stray``
+     - out
+     - 1
+     - high for the cycle after the slice drops a stray (A0 to C0: from the first stray until reset)
+   * - ``pe_desc_data``, ``pe_desc_valid``, ``pe_desc_credit``
+     - out, out, in
+     - 96, 1, 1
+     - descriptor port, as ``pe<n>_desc``
+   * - ``pe_part_data``, ``pe_part_keep``, ``pe_part_valid``, ``pe_part_ready``
+     - in, in, in, out
+     - 128, 2, 1, 1
+     - partial port, as ``pe<n>_part``
+
+With u the first edge at which the slice samples its ``rst_n`` high, ``status_idle`` is first high in the cycle that ends at u + 130 and ``pe_part_ready`` in the cycle that ends at u + 131. With v the first edge at which the slice samples ``rst_n`` low, ``pe_part_ready`` takes no transfer from edge v + 1 in F0, where the slice's reset register gates it, and from edge v + 2 in A0 to E0.
+
 Merge entry
 ~~~~~~~~~~~
 
@@ -173,7 +229,7 @@ Merge entry
    * - 
      - a free entry is all zeros
 
-A partial adds 1 to the count and its value to the sum. A close subtracts the row's chunk count N. Before the close the count is the number of partials added, between 1 and N, and after it the count is between 1 - N and 0, reaching 0 exactly when every partial is in. An update that leaves the count at 0 therefore completes the row without a separate close flag, and an update that reads a count of 0 is the row's first and writes its tag. The count is kept modulo 2\ :sup:`28`, which is exact for rows of up to 2\ :sup:`28` - 1 chunks. That is the longest row that the block merges. Only a row of more than 2\ :sup:`32` - 32 nonzeros at C = 16 is longer.
+A partial adds 1 to the count and its value to the sum. A close subtracts the row's chunk count N. Before the close the count is the number of partials added, between 1 and N, and after it the count is between 1 - N and 0, reaching 0 exactly when every partial is in. An update that leaves the count at 0 therefore completes the row without a separate close flag, and an update that reads a count of 0 is the row's first and writes its tag (in F0 only where the sequencer holds the entry open, see the interface's Merging). The count is kept modulo 2\ :sup:`28`, which is exact for rows of up to 2\ :sup:`28` - 1 chunks. That is the longest row that the block merges. Only a row of more than 2\ :sup:`32` - 32 nonzeros at C = 16 is longer.
 
 Merge loop
 ~~~~~~~~~~
@@ -333,7 +389,7 @@ The number of merge banks moves the slice's size most, and the RTL builds for tw
 
 Two banks cannot carry the workload whatever their queues, because each bank then takes every second row, and a row of m chunks keeps its entry busy for 2m cycles of the 2m in which the slice issues that row and the next. Three banks with eight-slot queues carry it at full rate with the fewest cells, so the design is built with three.
 
-The workload figure counts descriptors issued by all slices per thousand cycles after the pipeline has primed and before it flushes (VERTIPH, a visual language for streamed FPGA image processing, section 2.1.3), with rows of four to eight chunks. The limit is 7,600.
+The workload is one range of 4,096 rows of 4C to 7C nonzeros at C = 32, so that a row spans four to eight chunks. The testbench runs it with PE clusters that take each descriptor at once while they hold fewer than 96 partials and return its partials 24 cycles later, and with a results port that is always ready. The workload figure counts descriptors issued by all slices per thousand cycles after the pipeline has primed and before it flushes (VERTIPH, a visual language for streamed FPGA image processing, section 2.1.3), from the edge at which the last slice issues its first descriptor to the edge at which the first slice issues its last. The limit is 7,600.
 
 Floorplan
 ---------
@@ -446,7 +502,7 @@ Every digital port of the block has a buffer of the top between the port and the
 
 The strip is 4 um wide (5 um at most) and has rows, taps and supply of its own. The slices keep no row halo on their east side, so the strip's rows run from the slice's edge to the core's. These row pieces are shorter than the 14 um below which the tap rule drops a row, so the top's tap script makes them itself, each with a tap at its east end, within the kit's tap distance. The slices cut every strap of the top's grid that would cross them, and the grid's M5 pairs leave 5.1 um between them, more than the strip's width, so a strip's rails could lie between two pairs and reach neither. Where the grid's pitch leaves no M5 or M7 pair inside the strip, the strip gets a pair of its own.
 
-An input buffer adds its delay to the hold path of the PE inputs at FF, which had the thinnest margin of run 014 (+0.3 ps with the port straight into the slice). An output buffer adds its delay to the setup path of the PE outputs at SS. The slice's PE budget keeps 40 ps for the buffer and the strip's wire (see Slice port budgets). A buffer in the west column instead (run 002) stood about 190 um from its pin, and setup failed by 342 ps.
+An input buffer adds its delay to the hold path of the PE inputs at FF, which had the thinnest margin of run 014 (+0.3 ps with the port straight into the slice). An output buffer adds its delay to the setup path of the PE outputs at SS. The slice's PE budget keeps 60 ps for the buffer and the strip's wire (see Slice port budgets). A buffer in the west column instead (run 002) stood about 190 um from its pin, and setup failed by 342 ps.
 
 Slice outline
 ~~~~~~~~~~~~~
