@@ -79,14 +79,20 @@ foreach box $boxes {
 read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
+# SYNTH_SETUP_UNCERTAINTY (ps) stands in for the setup uncertainty of the constraints in
+# synthesis alone
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
+    set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
+
 # The 1 GHz grade builds at high effort. On the slice that gave 82 um2 less and 61 ps more
-# than the default, which the A0 outline needs. C0, its metal change C1, D0 and E0, which
-# keep C0's spare islands, do the same to leave room for the spare cells.
+# than the default, which the A0 outline needs. C0, its metal change C1, D0, E0 and F0,
+# which carry spare islands, do the same to leave room for the spare cells.
 set effort {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
     set effort {-effort high}
 }
-if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0 e0}} {
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) in {c0 c1 d0 e0 f0}} {
     set effort {-effort high}
 }
 synthesize -stages $out_dir/synth_stages {*}$effort
