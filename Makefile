@@ -117,16 +117,24 @@ check-bad-inputs:
 	! python3 scripts/same_sources.py rtl $(BUILD_DIR)/checks/same_sources_bad/copy > $(BUILD_DIR)/checks/same_sources_bad.log
 	grep -qx "FAIL rb_slice.sv: differs" $(BUILD_DIR)/checks/same_sources_bad.log
 	python3 scripts/same_sources.py rtl rtl
-	rm -rf $(BUILD_DIR)/checks/netlist_sums_bad
-	mkdir -p $(BUILD_DIR)/checks/netlist_sums_bad/rb_slice
-	printf 'module rb_slice;\nendmodule\n' > $(BUILD_DIR)/checks/netlist_sums_bad/rb_slice/synth.v
-	! python3 scripts/netlist_sums.py check runs/manifests/f0_netlists.txt $(BUILD_DIR)/checks/netlist_sums_bad rb_slice/synth.v \
-		> $(BUILD_DIR)/checks/netlist_sums_bad.log
-	grep -q "FAIL rb_slice/synth.v: [0-9a-f]* against the sum cd612681" $(BUILD_DIR)/checks/netlist_sums_bad.log
-	$(MAKE) --no-print-directory clock-gate-model d0-gate-bad-cases
+	$(MAKE) --no-print-directory clock-gate-model d0-gate-bad-cases f0-bench-same-bad
 
-# what every landing runs
-ci: model-test check-bad-inputs bench design-slice ci-place equiv-slice early-slice early-top
+# What every landing runs: A0's checks and the same on F0, the newest stepping, whose RTL
+# is the one shipped. The three parts run side by side, each on a share of the threads.
+.PHONY: ci-bench ci-bench-f0 ci-layout
+ci: model-test check-bad-inputs f0-sources
+	$(MAKE) --no-print-directory -j3 ci-bench ci-bench-f0 ci-layout THREADS=$(CI_THREADS)
+
+CI_THREADS = 5
+ci-bench:
+	$(MAKE) --no-print-directory -j1 bench design-slice
+
+ci-bench-f0:
+	$(MAKE) --no-print-directory -j1 f0-bench f0-bench-same f0-design-slice
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-place equiv-slice early-slice early-top
+	$(MAKE) --no-print-directory -j1 f0-ci-place f0-equiv-slice f0-early-slice f0-early-top
 
 # routed figures that sign-off does not judge
 figures-slice: final-slice

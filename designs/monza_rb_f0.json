@@ -1,26 +1,26 @@
 {
   "top": "monza_rb",
   "files": [
-    "build/d0/rtl/rb_pkg.sv",
-    "build/d0/rtl/rb_clock_gate.sv",
-    "build/d0/rtl/rb_sram_64x64.sv",
-    "build/d0/rtl/rb_sram_128x64.sv",
-    "build/d0/rtl/rb_fp32_add.sv",
-    "build/d0/rtl/rb_merge_bank.sv",
-    "build/d0/rtl/rb_merge_intake.sv",
-    "build/d0/rtl/rb_result_queue.sv",
-    "build/d0/rtl/rb_slice_in.sv",
-    "build/d0/rtl/rb_ptr_fifo.sv",
-    "build/d0/rtl/rb_diff.sv",
-    "build/d0/rtl/rb_cutter.sv",
-    "build/d0/rtl/rb_desc_seq.sv",
-    "build/d0/rtl/rb_slice.sv",
-    "build/d0/rtl/rb_reset_sync.sv",
-    "build/d0/rtl/rb_ingress.sv",
-    "build/d0/rtl/rb_dispatch.sv",
-    "build/d0/rtl/rb_spine.sv",
-    "build/d0/rtl/rb_collect.sv",
-    "build/d0/rtl/monza_rb.sv"
+    "build/f0/rtl/rb_pkg.sv",
+    "build/f0/rtl/rb_clock_gate.sv",
+    "build/f0/rtl/rb_sram_64x64.sv",
+    "build/f0/rtl/rb_sram_128x64.sv",
+    "build/f0/rtl/rb_fp32_add.sv",
+    "build/f0/rtl/rb_merge_bank.sv",
+    "build/f0/rtl/rb_merge_intake.sv",
+    "build/f0/rtl/rb_result_queue.sv",
+    "build/f0/rtl/rb_slice_in.sv",
+    "build/f0/rtl/rb_ptr_fifo.sv",
+    "build/f0/rtl/rb_diff.sv",
+    "build/f0/rtl/rb_cutter.sv",
+    "build/f0/rtl/rb_desc_seq.sv",
+    "build/f0/rtl/rb_slice.sv",
+    "build/f0/rtl/rb_reset_sync.sv",
+    "build/f0/rtl/rb_ingress.sv",
+    "build/f0/rtl/rb_dispatch.sv",
+    "build/f0/rtl/rb_spine.sv",
+    "build/f0/rtl/rb_collect.sv",
+    "build/f0/rtl/monza_rb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,13 +38,13 @@
   "bench": {
     "top": "monza_rb_tb",
     "files": [
-      "build/c1/tb/bench_pkg.sv",
-      "build/c1/tb/pe_cluster.sv",
-      "build/c1/tb/monza_rb_tb.sv"
+      "build/f0/tb/bench_pkg.sv",
+      "build/f0/tb/pe_cluster.sv",
+      "build/f0/tb/monza_rb_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/c1/tb/vectors"
+      "build/f0/tb/vectors"
     ],
     "seconds": 40,
     "plusargs": [
@@ -59,7 +59,9 @@
       "+test=results",
       "+test=banks",
       "+test=corners",
-      "+test=random"
+      "+test=random",
+      "+test=strays",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,50 +1,73 @@
-# derivative f0: e0's function and netlists in a narrower slice and block. F0 synthesizes
-# nothing. Its netlists, stages and hints are e0's, taken from e0's own targets and held
-# to e0's by checksum, and its bench is c1's patched one.
+# derivative f0: d0's RTL with eco/f0/rtl.patch, synthesized as e0 synthesizes and laid
+# out in a narrower slice and block, on c1's patched bench with eco/f0/tb.patch
 F0_DIR = $(BUILD_DIR)/f0
 f0 = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile PROJECT_DIR=$(PROJECT_DIR) \
-	BUILD_DIR=$(F0_DIR) STEPPING=f0 F0_DIR=$(F0_DIR) E0_DIR=$(E0_DIR) D0_DIR=$(D0_DIR) C1_DIR=$(C1_DIR)
+	BUILD_DIR=$(F0_DIR) STEPPING=f0 F0_DIR=$(F0_DIR) D0_DIR=$(D0_DIR) C1_DIR=$(C1_DIR)
 
-# An f0 make must build in F0_DIR itself, because only there do the netlist rules below
-# stand in for synthesis. Elsewhere the stock rules would synthesize rtl/.
+# An f0 make must build in F0_DIR itself, because only there do the synthesis rules below
+# take the patched copy. Elsewhere the stock rules would synthesize rtl/ unpatched.
 ifeq ($(STEPPING),f0)
 ifneq ($(abspath $(F0_DIR)),$(abspath $(BUILD_DIR)))
 $(error STEPPING = f0 builds in F0_DIR alone; run the f0- targets)
 endif
 endif
 
-# e0's netlists as e0 released them (run 025). The top's was synthesized against e0's slice
-# view, so e0's slice is laid out before the top is synthesized.
-F0_NETLIST_SUMS = $(PROJECT_DIR)/runs/manifests/f0_netlists.txt
-f0_synthesis_rb_slice = synth.v synth_summary.txt synth_stages synth_hints
-f0_synthesis_monza_rb = synth.v synth_summary.txt synth_stages
-f0_summed_rb_slice = rb_slice/synth.v rb_slice/synth_hints/hints.lec
-f0_summed_monza_rb = monza_rb/synth.v
+# d0's patched RTL and c1's patched bench, each patched once more in a copy under F0_DIR.
+# A hunk that leaves its folder is refused. Synthesis reads only the RTL's copy.
+F0_RTL_PATCH = $(PROJECT_DIR)/eco/f0/rtl.patch
+F0_TB_PATCH = $(PROJECT_DIR)/eco/f0/tb.patch
+.PHONY: f0-sources
+f0-sources: $(F0_DIR)/rtl.done $(F0_DIR)/tb.done
 
-# LEVEL: e0's synthesis of the level, copied and held to e0's folder and to the sums
-define f0_netlist
-	rm -rf $(addprefix $(F0_DIR)/$(1)/,$(f0_synthesis_$(1)))
-	mkdir -p $(F0_DIR)/$(1)
-	cp -rp $(addprefix $(E0_DIR)/$(1)/,$(f0_synthesis_$(1))) $(F0_DIR)/$(1)/
-	set -e; for part in $(filter synth_stages synth_hints,$(f0_synthesis_$(1))); do \
-		python3 $(PROJECT_DIR)/scripts/same_sources.py $(E0_DIR)/$(1)/$$part $(F0_DIR)/$(1)/$$part; \
-	done
-	python3 $(PROJECT_DIR)/scripts/netlist_sums.py check $(F0_NETLIST_SUMS) $(F0_DIR) $(f0_summed_$(1))
+# FOLDER COPY PATCH: a copy of FOLDER under F0_DIR with PATCH applied
+define f0_patched
+	python3 $(PROJECT_DIR)/scripts/check_patch.py $(3) $(1)
+	rm -rf $(F0_DIR)/$(1)
+	mkdir -p $(F0_DIR)
+	cp -r $(2) $(F0_DIR)/
+	patch -d $(F0_DIR) -p1 --no-backup-if-mismatch --quiet < $(3)
 endef
 
-$(F0_DIR)/rb_slice/synth.v: $(F0_NETLIST_SUMS) $(PROJECT_DIR)/scripts/netlist_sums.py
-	$(e0) synth-slice
-	$(call f0_netlist,rb_slice)
+$(F0_DIR)/rtl.done: $(D0_DIR)/sources.done $(F0_RTL_PATCH) $(PROJECT_DIR)/scripts/check_patch.py
+	rm -f $@
+	$(call f0_patched,rtl,$(D0_DIR)/rtl,$(F0_RTL_PATCH))
+	touch $@
 
-$(F0_DIR)/monza_rb/synth.v: $(F0_NETLIST_SUMS) $(PROJECT_DIR)/scripts/netlist_sums.py
-	test -f $(E0_DIR)/rb_slice/rb_slice_ss.lib || $(e0) abstract-slice
-	$(e0) synth-top
-	$(call f0_netlist,monza_rb)
+$(F0_DIR)/tb.done: $(C1_DIR)/sources.done $(F0_TB_PATCH) $(PROJECT_DIR)/scripts/check_patch.py
+	rm -f $@
+	$(call f0_patched,tb,$(C1_DIR)/tb,$(F0_TB_PATCH))
+	touch $@
 
-# the sums of e0's synthesized netlists and hints, written once from e0's build
-.PHONY: f0-netlist-sums
-f0-netlist-sums:
-	python3 $(PROJECT_DIR)/scripts/netlist_sums.py write $(F0_NETLIST_SUMS) $(E0_DIR) $(f0_summed_rb_slice) $(f0_summed_monza_rb)
+# synthesis of the copy with e0's settings. The file list is that of designs/LEVEL_f0.json
+# with build/f0 read as F0_DIR.
+f0_rtl_files = $(patsubst build/f0/%,$(F0_DIR)/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(PROJECT_DIR)/designs/$(1)_f0.json))
+
+# The slice's synthesis aims at 75 ps of setup uncertainty in place of the constraints' 35.
+# At 35 it stops 5 ps inside its own estimate, and the diff's prefix sums and the banks'
+# FP32 loop came out at 850 to 910 ps of logic, 45 ps short of F0's setup goal at global
+# route (run 027).
+F0_SYNTH_SETTINGS_rb_slice = SYNTH_SETUP_UNCERTAINTY=75
+
+define f0_synth
+	mkdir -p $(F0_DIR)/$(1)
+	cd $(PROJECT_DIR) && STEPPING=f0 THREADS=$(THREADS) $(E0_SYNTH_SETTINGS_$(1)) $(F0_SYNTH_SETTINGS_$(1)) $(SYNTH_RUN) $(1) $(F0_DIR)/$(1) $(call f0_rtl_files,$(1)) \
+		> $(F0_DIR)/$(1)/synth.log 2>&1 || (tail -20 $(F0_DIR)/$(1)/synth.log; false)
+	cat $(F0_DIR)/$(1)/synth_summary.txt
+endef
+
+$(F0_DIR)/rb_slice/synth.v: $(F0_DIR)/rtl.done $(PROJECT_DIR)/designs/rb_slice_f0.json $(call constraints,rb_slice) $(PROJECT_DIR)/flow/e0.mk $(PROJECT_DIR)/flow/f0.mk \
+		$(PROJECT_DIR)/tools/synth.tcl
+	$(call f0_synth,rb_slice)
+
+# The top times its slices by the f0 slice's own view, so the slice is laid out first. The
+# top of a build that lays out no slice (F0_TOP_VIEW empty, as in CI) takes the slice as a
+# box with no timing.
+F0_TOP_VIEW ?= 1
+$(F0_DIR)/monza_rb/synth.v: $(F0_DIR)/rtl.done $(PROJECT_DIR)/designs/monza_rb_f0.json $(call constraints,monza_rb) \
+		$(PROJECT_DIR)/flow/e0.mk $(PROJECT_DIR)/tools/synth.tcl $(wildcard $(F0_DIR)/rb_slice/rb_slice_ss.lib)
+	$(if $(F0_TOP_VIEW),test -f $(F0_DIR)/rb_slice/rb_slice_ss.lib || $(f0) abstract-slice)
+	$(call f0_synth,monza_rb)
 
 # stages and own checks, each as A0's on the derivative's folder
 f0_targets = synth-slice place-slice cts-slice grt-slice final-slice abstract-slice \
@@ -60,19 +83,19 @@ $(addprefix f0-,$(f0_targets)):
 f0-check-views:
 	$(f0) check-views VIEW_CHECK_TOLERANCE=1.0 VIEW_CHECK_STEPPING=f0
 
-# whole sign-off of each level, one at a time, on d0's RTL and c1's patched bench
+# whole sign-off of each level, one at a time, on the patched RTL and bench
 .PHONY: signoff-f0-slice signoff-f0-top
-signoff-f0-slice: f0-final-slice f0-abstract-slice c1-sources d0-sources
+signoff-f0-slice: f0-final-slice f0-abstract-slice f0-sources
 	$(SIGNOFF) run signoff/rb_slice_f0.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-f0
 
-signoff-f0-top: f0-final-top f0-abstract-top signoff-f0-slice f0-bumps c1-sources d0-sources
+signoff-f0-top: f0-final-top f0-abstract-top signoff-f0-slice f0-bumps f0-sources
 	$(SIGNOFF) run signoff/monza_rb_f0.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0
 
 # the derivative from a clean checkout, its sign-off and its own checks
 .PHONY: signoff-f0
 signoff-f0: signoff-f0-slice signoff-f0-top f0-limits f0-check-spares-slice f0-check-spares-top f0-figures-slice f0-figures-top \
 	f0-flat-timing f0-scan-sim-slice f0-scan-sim-top f0-reset-x-slice f0-reset-x-top f0-check-floorplan-top \
-	f0-check-views f0-bumps f0-gate-checks f0-port-arcs
+	f0-check-views f0-bumps f0-gate-checks f0-port-arcs f0-bench-same
 
 # every mode and corner of each f0 run read the 10 ps hold uncertainty and 110 ps limit
 .PHONY: f0-limits
@@ -99,7 +122,7 @@ f0_trial = $(F0_DIR)/checks/rb_slice_$(F0_TRIAL_STAGE)
 f0_trial_folder = $(patsubst $(PROJECT_DIR)/%,%,$(F0_DIR))
 f0_trial_run = $(BUILD_DIR)/signoff/rb_slice-$(notdir $(F0_DIR))-trial
 .PHONY: f0-trial-slice
-f0-trial-slice: c1-sources d0-sources
+f0-trial-slice: f0-sources
 	mkdir -p $(F0_DIR)/checks
 	sed -e 's|^def = "build/f0/rb_slice/final.def"|def = "$(f0_trial_folder)/rb_slice/$(F0_TRIAL_STAGE).def"|' -e '/^gds = /d' \
 		-e 's|^name = "rb_slice-f0"|name = "rb_slice-$(notdir $(F0_DIR))-trial"|' signoff/rb_slice_f0.toml > $(f0_trial).toml
@@ -134,3 +157,66 @@ f0-scan-sim-gates: f0-scan-sim-slice f0-scan-sim-top
 	$(f0) scan-sim-gates
 
 f0-gate-checks: f0-reset-x-gates f0-scan-sim-gates
+
+# What every landing runs on the derivative: the bench, coverage and mutants of its patched
+# RTL, the slice's design description, the slice through global placement with its checks
+# and its proof against the RTL, and the early sign-off of both levels. The top is
+# synthesized with the slice as a box, since no slice is laid out here.
+.PHONY: f0-bench f0-design-slice f0-ci-place f0-equiv-slice f0-early-slice f0-early-top
+f0-bench: f0-sources
+	$(SIGNOFF) run signoff/monza_rb_f0.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.bench
+
+f0-design-slice: f0-sources
+	$(SIGNOFF) run signoff/rb_slice_f0.toml --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-f0.design
+
+f0-ci-place: f0-sources
+	$(f0) ci-place
+
+f0-equiv-slice: f0-sources
+	$(f0) gp-slice
+	sed 's|"build/f0/|"$(F0_DIR)/|' $(PROJECT_DIR)/designs/rb_slice_f0.json > $(F0_DIR)/rb_slice/equiv_design.json
+	BUILD_DIR=$(F0_DIR) EQUIV_DESIGN=$(F0_DIR)/rb_slice/equiv_design.json THREADS=$(THREADS) $(EQUIV_RUN) rb_slice 3_3_place_gp
+
+f0-early-slice: f0-sources
+	$(f0) gp-slice
+	$(SIGNOFF) run signoff/rb_slice_f0.toml --early $(F0_DIR)/rb_slice/3_3_place_gp.def -j $(THREADS) --out $(BUILD_DIR)/signoff/rb_slice-f0.early
+
+f0-early-top: f0-sources
+	$(f0) synth-top F0_TOP_VIEW=
+	$(SIGNOFF) run signoff/monza_rb_f0.toml --early $(F0_DIR)/monza_rb/synth.v -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.early
+
+# F0's bench patch adds tests and changes none of C1's: each run of C1's design description
+# logs the same on F0's RTL with C1's bench as with F0's, line for line. F0_BENCH_SAME_TB
+# names another bench folder to compare, and F0_BENCH_SAME_RUNS a shorter list of runs.
+F0_BENCH_SAME_TB ?= $(F0_DIR)/tb
+F0_BENCH_SAME_RUNS ?= $(shell python3 -c 'import json,sys; print(" ".join(a.replace("+test=","") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PROJECT_DIR)/designs/monza_rb_c1.json)
+F0_BENCH_SAME_DIR ?= $(F0_DIR)/checks/bench_same
+f0_bench_models = $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.sv) $(PROJECT_DIR)/tests/cells/asap7_sequential.sv
+f0_bench_files = bench_pkg.sv pe_cluster.sv monza_rb_tb.sv
+
+.PHONY: f0-bench-same f0-bench-same-bad
+f0-bench-same: f0-sources
+	rm -rf $(F0_BENCH_SAME_DIR)
+	mkdir -p $(F0_BENCH_SAME_DIR)
+	printf '%s\n' $(f0_bench_models) $(call f0_rtl_files,monza_rb) $(addprefix $(C1_DIR)/tb/,$(f0_bench_files)) > $(F0_BENCH_SAME_DIR)/c1.f
+	printf '%s\n' $(f0_bench_models) $(call f0_rtl_files,monza_rb) $(addprefix $(F0_BENCH_SAME_TB)/,$(f0_bench_files)) > $(F0_BENCH_SAME_DIR)/f0.f
+	set -e; for run in $(F0_BENCH_SAME_RUNS); do \
+		for bench in c1 f0; do \
+			cd $(PROJECT_DIR) && THREADS=2 $(SIM_RUN) monza_rb_tb $(F0_BENCH_SAME_DIR)/$$bench.f $(F0_BENCH_SAME_DIR)/$${bench}_$$run.log +test=$$run || true; \
+			grep -q '^BENCH PASS$$' $(F0_BENCH_SAME_DIR)/$${bench}_$$run.log || { echo "bench same: $$run fails on the $$bench bench"; exit 1; }; \
+		done; \
+		cmp -s $(F0_BENCH_SAME_DIR)/c1_$$run.log $(F0_BENCH_SAME_DIR)/f0_$$run.log \
+			|| { echo "bench same: $$run differs between c1's bench and $(F0_BENCH_SAME_TB) FAIL"; exit 1; }; \
+		echo "bench same: $$run logs alike, $$(grep -c . $(F0_BENCH_SAME_DIR)/f0_$$run.log) lines"; \
+	done
+
+# the same on c1's bench with a workload that idles 2,000 cycles longer, which must fail
+f0-bench-same-bad: f0-sources
+	rm -rf $(F0_DIR)/checks/bench_same_bad
+	mkdir -p $(F0_DIR)/checks/bench_same_bad
+	cp -r $(C1_DIR)/tb $(F0_DIR)/checks/bench_same_bad/
+	patch -d $(F0_DIR)/checks/bench_same_bad -p1 --quiet < $(PROJECT_DIR)/tests/cases/f0_bench_bad/tb.patch
+	! $(MAKE) --no-print-directory f0-bench-same F0_BENCH_SAME_TB=$(F0_DIR)/checks/bench_same_bad/tb F0_BENCH_SAME_RUNS=workload \
+		F0_BENCH_SAME_DIR=$(F0_DIR)/checks/bench_same_bad/runs > $(F0_DIR)/checks/bench_same_bad.log 2>&1
+	grep -q "^bench same: workload differs between c1's bench and .* FAIL$$" $(F0_DIR)/checks/bench_same_bad.log
+	@echo "bench same: a workload that idles longer fails"

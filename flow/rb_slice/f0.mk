@@ -1,12 +1,11 @@
-# derivative f0: e0's netlist and settings in a narrower outline
+# derivative f0: e0's settings in a narrower outline
 include $(PROJECT_DIR)/flow/rb_slice/e0.mk
 
-# The core is sized from e0's scan netlist (4,891.3 um2) with e0's own growth to its routed
-# cells and taps (5,681.4 um2 in run 025), so that the cell ceiling of 5,700 um2 still
-# reads under 54% (the specification's F0 outline).
-undefine SLICE_CORE_WIDTH
-export SLICE_GROWTH = 1.1615
-export SLICE_UTILIZATION = 0.533
+# The core width was sized once from e0's scan netlist (4,891.3 um2) with e0's own growth
+# to its routed cells and taps (1.1615) at 0.533, so that the cell ceiling of 5,700 um2
+# still reads under 54% (the specification's F0 outline). It is held at that width, 3,244
+# sites, so that the outline stays as f0 first gave it whatever the netlist.
+export SLICE_CORE_WIDTH = 175.176
 
 # the tap rule's 14 um row pieces beside the macro columns, their 2 um halo and half a
 # micron for the macros' grid; the port registers need about 11 um of it
