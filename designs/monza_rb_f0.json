@@ -59,9 +59,7 @@
       "+test=results",
       "+test=banks",
       "+test=corners",
-      "+test=random",
-      "+test=strays",
-      "+test=reset_ports"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

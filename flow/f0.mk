@@ -185,8 +185,10 @@ f0-early-top: f0-sources
 	$(f0) synth-top F0_TOP_VIEW=
 	$(SIGNOFF) run signoff/monza_rb_f0.toml --early $(F0_DIR)/monza_rb/synth.v -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.early
 
-# F0's bench patch adds tests and changes none of C1's: each run of C1's design description
-# logs the same on F0's RTL with C1's bench as with F0's, line for line. F0_BENCH_SAME_TB
+# F0's bench patch adds tests behind the reset and malformed runs and changes none of C1's:
+# each run of C1's design description, with F0's tests left out (+without_f0_tests, which
+# C1's bench ignores), logs the same on F0's RTL with C1's bench as with F0's, line for
+# line. F0_BENCH_SAME_TB
 # names another bench folder to compare, and F0_BENCH_SAME_RUNS a shorter list of runs.
 F0_BENCH_SAME_TB ?= $(F0_DIR)/tb
 F0_BENCH_SAME_RUNS ?= $(shell python3 -c 'import json,sys; print(" ".join(a.replace("+test=","") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PROJECT_DIR)/designs/monza_rb_c1.json)
@@ -202,7 +204,8 @@ f0-bench-same: f0-sources
 	printf '%s\n' $(f0_bench_models) $(call f0_rtl_files,monza_rb) $(addprefix $(F0_BENCH_SAME_TB)/,$(f0_bench_files)) > $(F0_BENCH_SAME_DIR)/f0.f
 	set -e; for run in $(F0_BENCH_SAME_RUNS); do \
 		for bench in c1 f0; do \
-			cd $(PROJECT_DIR) && THREADS=2 $(SIM_RUN) monza_rb_tb $(F0_BENCH_SAME_DIR)/$$bench.f $(F0_BENCH_SAME_DIR)/$${bench}_$$run.log +test=$$run || true; \
+			cd $(PROJECT_DIR) && THREADS=2 $(SIM_RUN) monza_rb_tb $(F0_BENCH_SAME_DIR)/$$bench.f $(F0_BENCH_SAME_DIR)/$${bench}_$$run.log \
+				+test=$$run +without_f0_tests || true; \
 			grep -q '^BENCH PASS$$' $(F0_BENCH_SAME_DIR)/$${bench}_$$run.log || { echo "bench same: $$run fails on the $$bench bench"; exit 1; }; \
 		done; \
 		cmp -s $(F0_BENCH_SAME_DIR)/c1_$$run.log $(F0_BENCH_SAME_DIR)/f0_$$run.log \

@@ -298,7 +298,36 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    task automatic test_stripes();
      int queued, held, started, steps, counts [5];
      counts = '{1, 63, 64, 65, 100};
-@@ -2132,6 +2352,8 @@
+@@ -2114,24 +2334,35 @@
+ 
+   initial begin
+     int seed;
++    logic without_f0_tests;
+     seed = 1;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("max_errors=%d", error_limit));
++    // F0's tests run behind reset and malformed, which C1's bench runs alone under this plusarg
++    without_f0_tests = $test$plusargs("without_f0_tests");
+     random_state = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+ 
+     if (test_name == "workload") test_workload();
+     else if (test_name == "latency") test_latency();
+     else if (test_name == "light") test_light();
+-    else if (test_name == "reset") test_reset();
++    else if (test_name == "reset") begin
++      test_reset();
++      if (!without_f0_tests) test_reset_ports();
++    end
+     else if (test_name == "stripes") test_stripes();
+     else if (test_name == "long") test_long();
+-    else if (test_name == "malformed") test_malformed();
++    else if (test_name == "malformed") begin
++      test_malformed();
++      if (!without_f0_tests) test_strays();
++    end
+     else if (test_name == "spacing") test_spacing();
+     else if (test_name == "results") test_results();
      else if (test_name == "banks") test_banks();
      else if (test_name == "corners") test_corners();
      else if (test_name == "random") test_random();
