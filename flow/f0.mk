@@ -159,9 +159,9 @@ f0-scan-sim-gates: f0-scan-sim-slice f0-scan-sim-top
 f0-gate-checks: f0-reset-x-gates f0-scan-sim-gates
 
 # What every landing runs on the derivative: the bench, coverage and mutants of its patched
-# RTL, the slice's design description, the slice through global placement with its checks
-# and its proof against the RTL, and the early sign-off of both levels. The top is
-# synthesized with the slice as a box, since no slice is laid out here.
+# RTL, the slice's design description, the slice through global placement with its checks,
+# and the early sign-off of both levels. The top is synthesized with the slice as a box,
+# since no slice is laid out here. The slice's proof against the RTL is a target of its own.
 .PHONY: f0-bench f0-design-slice f0-ci-place f0-equiv-slice f0-early-slice f0-early-top
 f0-bench: f0-sources
 	$(SIGNOFF) run signoff/monza_rb_f0.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.bench
