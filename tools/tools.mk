@@ -21,7 +21,12 @@ EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 
 # the tree builder spends skew on slack unless it is bounded, which at the top put the
 # top's registers 300 ps behind the slices' own
-PNR_ROUTE_SETTINGS = CTS_ARGS="-max_skew 25"
+PNR_ROUTE_SETTINGS = CTS_ARGS="-max_skew 25$(if $(and $(filter rb_slice,$(1)),$(filter f0,$(STEPPING))), -load_ratio $(F0_SLICE_LOAD_RATIO))"
+
+# The f0 slice's tree aims at a slew of 45 ps at its registers in place of the libraries'
+# 32.6 ps (LPN-0154), with fewer and larger leaves. The tree builder reads the ratio as
+# the slew aim over 0.6.
+F0_SLICE_LOAD_RATIO = 0.83
 
 # at any hold margin the layout tool also pads ends that already meet it (1,682 of the
 # top's 3,509 hold buffers after its slack was met), unless told to keep to the misses
