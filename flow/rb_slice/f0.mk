@@ -16,10 +16,11 @@ export MACRO_EDGE_ROOM = 16.5
 undefine SPARE_GRID
 export SPARE_GRID_CORE = 4.0 18.6 5.4
 
-# A clock gate is copied to its registers' clusters only where they spread wider than 80 um
-# (x plus y). In the narrower slice e0's 60 um gave 108 clones, 1,266 clock buffers and
-# +61.2 ps at global route, and 80 um 73 clones, 893 buffers and +94.0 ps (run 026).
-export GATE_CLONE_SPAN = 80
+# A clock gate is copied to its registers' clusters only where they spread wider than 120 um
+# (x plus y). Each clone's clock pin is a sink of the trunk, which toggles at every edge. With
+# the mended netlist 80 um gave 77 clones and a trunk of 331 cells (1.717 mW on the workload),
+# and 120 um 24 clones and 264 cells (1.544 mW), with the tree's leaves at 45 ps (run 027).
+export GATE_CLONE_SPAN = 120
 
 # The PE outputs keep 25 ps of hold in hand and the inputs 15 ps. The top's tree reached
 # e0's slices 4 and 5 up to 19 ps ahead of its own registers, so their shortest outputs
