@@ -46,3 +46,10 @@ if {$mode ne "func"} {
     # no hold relation exists to an asynchronous pin
     set_false_path -hold -from [get_ports rst_n]
 }
+
+# F0's final repair reads the slices' results into the spine's first stage about 10 ps
+# better at FF than sign-off, with both corners in one session. In the layout mode those
+# registers keep 10 ps more hold, which the repair pads on the return paths alone.
+if {$stepping eq "f0" && $mode eq "layout"} {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] [get_pins u_spine.g_back*tap_result_q*/CLK]
+}
