@@ -121,21 +121,23 @@ check-bad-inputs:
 
 # What every landing runs: A0's checks and the same on F0, the newest stepping, whose RTL
 # is the one shipped, but for F0's proof (f0-equiv-slice), which the equivalence checker
-# leaves undecided. The three parts run side by side, each on a share of the threads.
+# leaves undecided. The three parts run side by side.
 .PHONY: ci-bench ci-bench-f0 ci-layout
 ci: model-test check-bad-inputs f0-sources
-	$(MAKE) --no-print-directory -j3 ci-bench ci-bench-f0 ci-layout THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory -j3 ci-bench ci-bench-f0 ci-layout
 
-CI_THREADS = 5
+# the mutants take most of the time, so each bench part gets six threads and the layout four
+CI_BENCH_THREADS = 6
+CI_LAYOUT_THREADS = 4
 ci-bench:
-	$(MAKE) --no-print-directory -j1 bench design-slice
+	$(MAKE) --no-print-directory -j1 bench design-slice THREADS=$(CI_BENCH_THREADS)
 
 ci-bench-f0:
-	$(MAKE) --no-print-directory -j1 f0-bench f0-bench-same f0-design-slice
+	$(MAKE) --no-print-directory -j1 f0-bench f0-bench-same f0-design-slice THREADS=$(CI_BENCH_THREADS)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 ci-place equiv-slice early-slice early-top
-	$(MAKE) --no-print-directory -j1 f0-ci-place f0-early-slice f0-early-top
+	$(MAKE) --no-print-directory -j1 ci-place equiv-slice early-slice early-top THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) --no-print-directory -j1 f0-ci-place f0-early-slice f0-early-top THREADS=$(CI_LAYOUT_THREADS)
 
 # routed figures that sign-off does not judge
 figures-slice: final-slice
