@@ -72,15 +72,6 @@ diff -ru a/rtl/rb_ingress.sv b/rtl/rb_ingress.sv
    assign take_pointer = accept & (state_q == RANGE);
    assign range_end = s_axis_ptr_tlast | holds_last;
    assign open = ~active_q & quiet;
-@@ -87,7 +91,7 @@
-   // A stripe's header enters the dispatch register at the edge that accepts the stripe's first
-   // beat, which carries pointer 0 for stripe 0. header_slot marks the cycles in which that can
-   // happen and comes from registers alone, to keep the wide header multiplexer off the tvalid pin.
--  assign header_slot = ready_q & (state_q == RANGE) & (slot_q == 3'd0);
-+  assign header_slot = s_axis_ptr_tready & (state_q == RANGE) & (slot_q == 3'd0);
-   assign header_go = s_axis_ptr_tvalid & header_slot;
-   assign header_pointer = start_q ? s_axis_ptr_tdata[31:0] : previous_q;
- 
 diff -ru a/rtl/rb_merge_bank.sv b/rtl/rb_merge_bank.sv
 --- a/rtl/rb_merge_bank.sv
 +++ b/rtl/rb_merge_bank.sv
