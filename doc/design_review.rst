@@ -275,8 +275,8 @@ The plan of D0 was reviewed against the requirements, the whole plan, release 1.
    * - D2
      - ``signoff lock`` compares ``tb/`` and ``eco/c1/tb.patch``, but D0's design files could name a bench copy that D0's own patch edits. A hunk that idles the workload for 9,600 cycles after its last descriptor keeps 7,979 descriptors a kcycle and brings C1's ungated slice to about 31.0 mW.
      - medium
-     - D0's design files name C1's patched bench under ``build/c1``, which is made from locked files alone. D0's patch touches ``rtl/`` alone, and ``make d0-sources`` fails on any other hunk before it applies a patch.
-     - ``signoff lock`` in every run; ``scripts/check_patch.py`` on ``tests/cases/d0_patch_bad/rtl.patch`` (a testbench hunk) in ``make check-bad-inputs``.
+     - D0's design files name C1's patched bench under ``build/c1``, which is made from locked files alone. D0's patch touches ``rtl/`` alone, and ``make d0-sources`` fails on any other hunk before it applies a patch. F0's bench is C1's with ``eco/f0/tb.patch``, whose tests run behind the ``reset`` and ``malformed`` runs, and each of C1's twelve runs must log alike on F0's RTL with C1's bench and with F0's.
+     - ``signoff lock`` in every run; ``scripts/check_patch.py`` on ``tests/cases/d0_patch_bad/rtl.patch`` (a testbench hunk) in ``make check-bad-inputs``; ``make f0-bench-same`` in CI, and ``f0-bench-same-bad`` (a workload that idles 2,000 cycles longer) in ``make check-bad-inputs``.
    * - D3
      - C1 loads the forwarding copies (``write_older_data``, ``write_oldest_data`` and their entry, 135 registers a bank) at every edge, and D0 gates them on their stage's valid. A register-paired proof of D0 against C1 finds a cycle with the valid low and other data, and reports them different, although no reader selects them before they load.
      - medium
@@ -368,22 +368,22 @@ The plan of F0 was reviewed against the requirements, the whole plan, release 1.
      - A slice sized at exactly 54% (173.8 um wide, a core of 13,804 um\ :sup:`2`) holds E0's own cells, taps and macros at 54.02%, and a slice at the 5,700 um\ :sup:`2` cell goal at 54.6%, both over the band of 50 to 54%.
      - high
      - The core is sized for the cell goal, (5,700 + 66 + 1,779) / 0.54 = 13,972 um\ :sup:`2`, with E0's scan netlist, E0's growth of 1.1615 and a sizing figure of 0.533 in the outline script (the specification's *F0 outline*).
-     - ``make f0-figures-slice``: the routed slice reads 53.40% with 5,624.7 um\ :sup:`2` of cells, where E0's cells read 53.3% and the ceiling 53.9%; ``die_area_um2`` of ``rb_slice-f0`` 14,276.7 um\ :sup:`2` against 14,300 (run 026).
+     - ``make f0-figures-slice``: the routed slice reads 53.50% with 5,642.5 um\ :sup:`2` of cells (53.40% with 5,624.7 in run 026), where E0's cells read 53.3% and the ceiling 53.9%; ``die_area_um2`` of ``rb_slice-f0`` 14,276.7 um\ :sup:`2` against 14,300 (run 027).
    * - F2
      - The synthesis script reads the slice's view into the top's synthesis and sets high effort only for the steppings that it names, so an F0 synthesis would not give E0's netlists, and a byte-for-byte check would fail on its first build.
      - high
-     - F0 synthesizes nothing. It runs E0's synthesis targets, copies E0's netlists, stages and hints, and holds them to the checksums of E0's released netlists.
-     - ``scripts/netlist_sums.py`` in every F0 build (both levels match), its bad input in ``make check-bad-inputs`` (a changed slice netlist fails); sign-off's ``equiv`` and ``rtl`` on both routed F0 levels against D0's RTL (run 026).
+     - F0 synthesizes its own RTL, D0's with ``eco/f0/rtl.patch``, with E0's settings and high effort, and its slice core is held at the 3,244 sites that E0's netlist gave, so that the outline does not follow the netlist. Release 1.5's F0 (commit ``829636e``) took E0's netlists and held them to their checksums.
+     - Sign-off's ``equiv`` and ``rtl`` on both routed F0 levels against F0's RTL, and ``die_area_um2`` 14,276.7 um\ :sup:`2` (run 027).
    * - F3
      - Eight slices at the 28.70 mW goal and E0's top at 4.494 mW give 234.09 mW, over the block's 234.0 mW, so every slice can pass and the block fail.
      - low
      - The top's own power is held to 4.40 mW or less by fixing ``e0_top_power`` at its cause: the collector's output gate joins its launchers' branch of the tree, and the last repair keeps no setup margin.
-     - Power of ``rb_slice-f0`` (28.42 mW) and ``monza_rb-f0`` (231.67 mW) and the top's own share from ``scripts/power_breakdown.py`` (4.341 mW, against C1's 4.376; run 026).
+     - Power of ``rb_slice-f0`` (28.61 mW) and ``monza_rb-f0`` (233.19 mW) and the top's own share from ``scripts/power_breakdown.py`` (4.286 mW, against C1's 4.376; run 027).
    * - F4
      - C0's settings, which E0 inherits, fix the strip's spare islands at x 233.172, the east scan threshold at x 229.0 and the slice's island grid to A0's core. In a block about 219 um wide the strip's islands are pushed or lost, and its 35 spare flip-flops fall into the column's serpentine.
      - low
      - The slice's island grid is computed from its core (``SPARE_GRID_CORE``), the strip's island column from the core's east edge (``SPARE_STRIP``) and the scan threshold from the placed slices' east edge (``SCAN_EAST_OF_SLICES``).
-     - ``make f0-check-spares-slice`` (50 islands, second island within 20.8 um), ``f0-check-spares-top`` (87 islands, 24.0 um), the top's chain list (the strip's 35 spare flip-flops at positions 882 to 916 of chain 32) and ``f0-check-floorplan-top`` (run 026).
+     - ``make f0-check-spares-slice`` (50 islands, second island within 20.8 um), ``f0-check-spares-top`` (87 islands, 24.0 um), the top's chain list (the strip's 35 spare flip-flops at positions 882 to 916 of chain 32) and ``f0-check-floorplan-top`` (run 026; in run 027 the second island within 20.7 and 24.1 um, and the same positions).
    * - F5
      - An aim that narrows the top's column on the congestion map alone ignores the specification's floors from the column's cells (30.5 um) and wires (32 um).
      - low

@@ -338,14 +338,14 @@ The chip's tree reaches each slice's ``clk`` pin and the top's own registers as 
      - 215 to 232 (157 to 172)
      - 412 to 481 (304 to 364)
    * - F0 (its own outline)
-     - 239 to 267 (176 to 197)
-     - 183 to 198 (142 to 156)
-     - 411 to 477 (308 to 361)
+     - 200 to 267 (148 to 203)
+     - 211 to 220 (161 to 171)
+     - 430 to 501 (319 to 384)
 
 Derivative F0
 -------------
 
-F0 is E0's function and netlists in a narrower slice and block. It does not drop in where A0 to E0 stand: A0, B0, the grade, C0, C1, D0 and E0 all keep A0's outline of 233.754 x 677.972 um and their bump map, and F0 is a block of its own outline, for a chip planned around it. Everything said of E0 above holds for F0's function: C1's descriptor credits and ``status_flags``, the latency and throughput of *Monza-RB interface*, and the same scan ports. Its scan chains are its own, each of the 32 through the slices of 2,114 flip-flops and each of the top's four of 1,764 (``scan/`` in its hand-off folder), and its spare islands are its own, every spare free.
+F0 is E0's design, with a mend of its RTL, in a narrower slice and block. It does not drop in where A0 to E0 stand: A0, B0, the grade, C0, C1, D0 and E0 all keep A0's outline of 233.754 x 677.972 um and their bump map, and F0 is a block of its own outline, for a chip planned around it. Everything said of E0 above holds for F0's function, C1's descriptor credits and ``status_flags``, the latency and throughput of *Monza-RB interface* and the same scan ports, but for the two points that F0 mends: a stray partial that reaches its entry after the entry's row has completed is dropped with ``status_flags[4]``, and ``s_axis_ptr`` and every ``pe<n>_part`` close at the edge at which their logic takes reset (*Monza-RB interface*, Merging and Reset). Release 1.5's F0, at commit ``829636e``, has E0's netlists and neither mend. The F0 slice's outline, pins, pin order and macro places are those of release 1.5's, and so is the block's outline. Its scan chains are its own, each of the 32 through the slices of 2,114 flip-flops and each of the top's four of 1,764 (``scan/`` in its hand-off folder), and its spare islands are its own, every spare free.
 
 .. list-table:: F0 outline
    :header-rows: 1
@@ -365,11 +365,11 @@ F0 is E0's function and netlists in a narrower slice and block. It does not drop
 
 Every pin keeps E0's layer and its height on both edges. The west pins stand at x = 0 as in E0, and the east pins, every PE port, at x = 219.336 um in place of 233.754 um. The slices' east edges stand at x = 214.656 um, and the port strip fills the 4.68 um from there to the block's edge.
 
-The block is fed from the same bump array as E0's, 45 um in both directions with the first ``VDD`` bump at (22.5, 22.5) um and 20 um pads on the M9 straps, which on the narrower block gives five columns of 15 bumps, the easternmost 16.8 um from the east edge. F0's block draws 231.7 mW on the workload at TT over 0.1487 mm\ :sup:`2`, 1.56 W/mm\ :sup:`2` against E0's 1.48, and from this map the top drops 1.22% on ``VDD`` and 1.12% on ``VSS`` and a slice 0.46% and 0.33% (run 026), inside the shares of 2.25% and 0.75%. These figures rest on the SRAM power estimate.
+The block is fed from the same bump array as E0's, 45 um in both directions with the first ``VDD`` bump at (22.5, 22.5) um and 20 um pads on the M9 straps, which on the narrower block gives five columns of 15 bumps, the easternmost 16.8 um from the east edge. F0's block draws 233.2 mW on the workload at TT over 0.1487 mm\ :sup:`2`, 1.57 W/mm\ :sup:`2` against E0's 1.48, and from this map the top drops 1.23% on ``VDD`` and 1.12% on ``VSS`` and a slice 0.46% and 0.37% (run 027), inside the shares of 2.25% and 0.75%. These figures rest on the SRAM power estimate.
 
-The chip's tree reaches F0's slice pins and the top's registers as the latency table of E0's section gives for F0 (``make clock-latencies``, run 026). The slices' pins are reached about 30 ps sooner than in E0, and a slice's own tree is about 13 ps longer.
+The chip's tree reaches F0's slice pins and the top's registers as the latency table of E0's section gives for F0 (``make clock-latencies``, run 027). F0's slice tree aims at a slew of 45 ps at its registers, so its own latency spreads over 67 ps at SS, where E0's spreads over 25.
 
-F0's views read every port within 1.0 ps of its routed levels (``make f0-check-views``), and its PE inputs within 0.5 ps of flat timing (``make f0-flat-timing``). ``make handoff-f0`` writes F0's folder, ``build/handoff/f0``, as E0's.
+F0's views read every port within 1.0 ps of its routed levels (``make f0-check-views``), and its PE inputs within 0.1 ps of flat timing (``make f0-flat-timing``, run 027). ``make handoff-f0`` writes F0's folder, ``build/handoff/f0``, as E0's.
 
 Deliverables
 ------------

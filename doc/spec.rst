@@ -993,9 +993,9 @@ A full adder times its sum from its own carry output (``CON`` to ``SN``), and a 
 Derivative F0
 -------------
 
-F0 is E0's function and netlists in a narrower slice and a narrower block. Every stepping from A0 to E0 keeps A0's outline, so that each drops in where the others stand, and E0's slice, whose cells fell to 5,615 um\ :sup:`2`, fills only 49.2% of that core. F0 gives the area back. It does not drop in where A0 to E0 stand. Its goals are a slice of at most 14,300 um\ :sup:`2` and 5,700 um\ :sup:`2` of cells, a block of at most 149,000 um\ :sup:`2`, E0's power (28.70 mW a slice, 234.0 mW the block) and setup slack of at least +70 ps in the slice and +80 ps in the top. ``STEPPING = f0`` selects E0's settings and F0's own, and F0 builds under ``build/f0`` and is signed off as ``rb_slice-f0`` and ``monza_rb-f0``.
+F0 is E0's design with the mend of ``eco/f0/rtl.patch`` in a narrower slice and a narrower block. Every stepping from A0 to E0 keeps A0's outline, so that each drops in where the others stand, and E0's slice, whose cells fell to 5,615 um\ :sup:`2`, fills only 49.2% of that core. F0 gives the area back. It does not drop in where A0 to E0 stand. Its goals are a slice of at most 14,300 um\ :sup:`2` and 5,700 um\ :sup:`2` of cells, a block of at most 149,000 um\ :sup:`2`, E0's power (28.70 mW a slice, 234.0 mW the block) and setup slack of at least +70 ps in the slice and +80 ps in the top. ``STEPPING = f0`` selects E0's settings and F0's own, and F0 builds under ``build/f0`` and is signed off as ``rb_slice-f0`` and ``monza_rb-f0``.
 
-F0 synthesizes nothing. The synthesis script reads the slice's view into the top's synthesis and picks its effort by stepping, so a synthesis of F0 would not give E0's netlists. F0's build runs E0's own synthesis targets and copies E0's netlists, stages and hints of both levels, and ``scripts/netlist_sums.py`` holds the copies to the checksums of E0's released netlists in ``runs/manifests/f0_netlists.txt``. The top's netlist is therefore the one synthesized against E0's slice view, and layout repair and sign-off time it against F0's views. Sign-off proves each routed F0 level against D0's RTL, and F0 runs C1's patched testbench.
+F0's RTL is D0's patched copy with ``eco/f0/rtl.patch``, which mends two faults of D0's RTL: a merge bank merges an update that reads a count of 0 only where the sequencer holds the entry open, and ``s_axis_ptr_tready`` and ``pe_part_ready`` are closed by the reset registers of their levels (see the interface's Merging and Reset). Its bench is C1's patched bench with ``eco/f0/tb.patch``, whose two tests run behind the ``reset`` and ``malformed`` runs, and ``make f0-bench-same`` holds C1's twelve runs to the logs of C1's bench. F0 synthesizes both levels with E0's settings, the top against the F0 slice's view. Sign-off proves each routed F0 level against F0's RTL. Release 1.5's F0, at commit ``829636e``, took E0's netlists instead.
 
 .. list-table::
    :header-rows: 1
@@ -1004,8 +1004,11 @@ F0 synthesizes nothing. The synthesis script reads the slice's view into the top
      - F0 against E0
      - where
    * - slice outline
-     - core sized from E0's scan netlist with E0's own growth, 175.18 x 79.92 um
-     - ``SLICE_GROWTH``, ``SLICE_UTILIZATION`` in ``flow/rb_slice/f0.mk``
+     - core of 3,244 sites, 175.18 x 79.92 um, sized once from E0's scan netlist with E0's own growth
+     - ``SLICE_CORE_WIDTH`` in ``flow/rb_slice/f0.mk``
+   * - slice synthesis
+     - 75 ps of setup uncertainty in synthesis alone, in place of 35 ps
+     - ``F0_SYNTH_SETTINGS_rb_slice`` in ``flow/f0.mk``
    * - slice macros
      - 16.5 um between the edges and the macro columns, in place of 18 um
      - ``MACRO_EDGE_ROOM``
@@ -1013,8 +1016,11 @@ F0 synthesizes nothing. The synthesis script reads the slice's view into the top
      - a grid derived from the core, 10 by 5 islands
      - ``SPARE_GRID_CORE``
    * - slice clones
-     - a gate is cloned where its registers spread wider than 80 um, in place of 60 um
+     - a gate is cloned where its registers spread wider than 120 um, in place of 60 um
      - ``GATE_CLONE_SPAN``
+   * - slice tree
+     - leaves aim at 45 ps at the registers, in place of the libraries' 32.6 ps
+     - ``F0_SLICE_LOAD_RATIO`` in ``tools/tools.mk``
    * - slice port margins
      - PE outputs keep 25 ps of hold, PE inputs 15 ps
      - ``HOLD_MARGIN_PS``, ``HOLD_MARGIN_INPUT_PS``
@@ -1028,8 +1034,8 @@ F0 synthesizes nothing. The synthesis script reads the slice's view into the top
      - fixes on an input past the first fork behind its buffer
      - ``flow/monza_rb/input_forks.tcl``
    * - top final repair
-     - no setup margin (E0 100 ps)
-     - ``FINAL_SETUP_MARGIN`` left out
+     - no setup margin (E0 100 ps), and 10 ps more hold on the spine's first return registers
+     - ``FINAL_SETUP_MARGIN`` left out; ``constraints/monza_rb.sdc``
    * - timing in layout and views
      - each input of a gate with tied inputs timed alone, as in flat timing and sign-off
      - ``LAYOUT_TIMING_HOOK``
@@ -1041,7 +1047,7 @@ The slice keeps its 296 rows (79.92 um of core, 81.00 um of die), which the top'
 
    core area = (5,700 + 66 + 1,779) / 0.54 = 13,972 um\ :sup:`2`
 
-with E0's 66 um\ :sup:`2` of taps and the 1,779 um\ :sup:`2` of macros. The outline script sizes the core from the scan netlist's area A\ :sub:`s` and a growth g, as for A0. F0 takes E0's scan netlist (4,891.3 um\ :sup:`2`) and E0's own growth to its routed cells and taps (5,681.4 um\ :sup:`2`, g = 1.1615), so the sizing figure is (4,891.3 x 1.1615 + 1,779.0) / 13,972 = 0.5339, set to 0.533 so that rounding never takes the core under the ceiling's area. The script then gives 3,244 sites, a core of 175.18 x 79.92 um (14,000.1 um\ :sup:`2`) and a die of 176.26 x 81.00 um (14,276.7 um\ :sup:`2`), under the goal of 14,300 um\ :sup:`2`. In that core E0's cells read 53.3% and the ceiling 53.9%. The routed F0 slice reads 53.4% with 5,624.7 um\ :sup:`2` of cells (run 026).
+with E0's 66 um\ :sup:`2` of taps and the 1,779 um\ :sup:`2` of macros. The outline script sizes a core from the scan netlist's area A\ :sub:`s` and a growth g, as for A0. F0's core was sized from E0's scan netlist (4,891.3 um\ :sup:`2`) and E0's own growth to its routed cells and taps (5,681.4 um\ :sup:`2`, g = 1.1615), so the sizing figure is (4,891.3 x 1.1615 + 1,779.0) / 13,972 = 0.5339, set to 0.533 so that rounding never takes the core under the ceiling's area. That gives 3,244 sites, a core of 175.18 x 79.92 um (14,000.1 um\ :sup:`2`) and a die of 176.26 x 81.00 um (14,276.7 um\ :sup:`2`), under the goal of 14,300 um\ :sup:`2`. In that core E0's cells read 53.3% and the ceiling 53.9%. The width is held at those 3,244 sites, so that F0's outline does not move with its own netlist. The routed F0 slice reads 53.5% with 5,642.5 um\ :sup:`2` of cells (run 027).
 
 The macro columns stay as in A0: the FIFO pairs toward the west edge, the merge banks toward the east, each flush with the north or south edge and with its pin edge facing the logic that drives it. The room between each edge and its macro column holds the port registers and must keep the row pieces beside the macros at 14 um or more, below which they get no tap. In E0's 18 um the west strip held 464.6 um\ :sup:`2` of cells (638 flip-flops) and the east one 544.2 um\ :sup:`2` (935), which at the placement density of 0.62 need 9.4 and 11.0 um. The tap rule therefore sets the room: 14 um of row, the 2 um row halo and half a micron for the macros' grid, 16.5 um. The band between the columns narrows from 120.2 to 108.7 um, and the strips of the routed F0 slice are 37.0% (west) and 43.1% (east) full.
 
@@ -1052,66 +1058,79 @@ Settings that C0 fixed in A0's coordinates are derived in F0. The slice's spare 
 F0 slice
 ~~~~~~~~
 
-The slice clones a register gate only where its registers spread wider than 80 um (x plus y). At E0's 60 um the narrower slice gave 108 clones, 1,266 clock buffers and +61.2 ps of setup at global route, and at 80 um 73 clones, 893 clock buffers and +94.0 ps (run 026). The clock network then draws 2.67 mW against E0's 2.93, most of it from the shorter trunk ahead of the gates.
+The slice's synthesis aims at 75 ps of setup uncertainty where the constraints give 35 ps. At 35 ps it meets its own estimate by 5 ps and stops, and on F0's netlist the diff's prefix sums came out at 909 ps of logic on their worst end and the slice read +50.6 ps at global route. At 75 ps they read 813 ps and the slice +72.6 ps, with 31 um\ :sup:`2` less at synthesis (run 027).
+
+The clock network is most of what the slice's power can still give. Each clone of a register gate is a sink of the trunk, which toggles at every edge, so the slice clones a gate only where its registers spread wider than 120 um (x plus y), which leaves 24 clones, and the tree's leaves aim at a slew of 45 ps at the registers in place of the libraries' 32.6 ps, so that they are fewer and larger. With clones at 80 um and the libraries' slew the slice drew 28.87 mW against the 28.70 mW goal, its trunk ahead of the gates 350 cells and 1.82 mW; with both changes the trunk has 264 cells and 1.54 mW, and the slice draws 28.61 mW (run 027).
 
 The slice's PE outputs keep 25 ps of hold in hand and its PE inputs 15 ps. E0's slices 4 and 5 were clocked up to 19 ps ahead of the top's own registers, and their shortest outputs (``pe_desc_data[80]`` to ``[95]``, about 172 ps from the ``clk`` pin at FF) took 24 hold buffers between the slice pins and the port buffers. F0 pads them inside the slice, and no PE output of the F0 top has a hold buffer ahead of its port buffer (``make f0-check-floorplan-top``).
 
 Timing with tied inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout tool by default times two inputs of a gate on one net as switching together, where sign-off times each alone. E0's slice views were written with that reading, and on six bits of every slice (``pe_part_data[1]``, ``[18]``, ``[42]``, ``[91]``, ``[115]`` and ``[123]``) an AO32 gate with two inputs on one bit read 12.2 ps at FF where sign-off reads 18.7 ps. The views' hold arcs for those 48 PE inputs were up to 6.8 ps too large, and E0's views read the PE inputs' worst hold 2.4 ps below flat timing. F0's layout sessions, views and view checks read each input alone (``LAYOUT_TIMING_HOOK``), and F0's PE inputs read within 0.5 ps between the views and flat timing at SS and FF (``make f0-flat-timing``, run 026).
+The layout tool by default times two inputs of a gate on one net as switching together, where sign-off times each alone. E0's slice views were written with that reading, and on six bits of every slice (``pe_part_data[1]``, ``[18]``, ``[42]``, ``[91]``, ``[115]`` and ``[123]``) an AO32 gate with two inputs on one bit read 12.2 ps at FF where sign-off reads 18.7 ps. The views' hold arcs for those 48 PE inputs were up to 6.8 ps too large, and E0's views read the PE inputs' worst hold 2.4 ps below flat timing. F0's layout sessions, views and view checks read each input alone (``LAYOUT_TIMING_HOOK``), and F0's PE inputs read within 0.1 ps between the views and flat timing at SS and FF (``make f0-flat-timing``, run 027).
 
 F0 top
 ~~~~~~
 
-E0's top kept 100 ps of setup in hand on its last repair because the collector's output gate stood on another trunk than the registers that launch into ``out_data_q``, with which it shared three levels of the tree. Its paths then kept 20 ps of reconvergence credit at SS where the launchers' own branch gives 46 ps. After the tree ``flow/monza_rb/gate_branches.tcl`` finds each named gate by its instance and cell and connects its clock to the deepest net that clocks nine in ten of its launching registers, moving up while its registers are more than 10 ps later than the launchers. In F0 the tree builder had already hung ``u_collect.u_out_gate`` on its launchers' branch, which the script reports and keeps, and ``out_data_q`` sets up by +91 ps in the layout with no margin on the last repair.
+E0's top kept 100 ps of setup in hand on its last repair because the collector's output gate stood on another trunk than the registers that launch into ``out_data_q``, with which it shared three levels of the tree. Its paths then kept 20 ps of reconvergence credit at SS where the launchers' own branch gives 46 ps. After the tree ``flow/monza_rb/gate_branches.tcl`` finds each named gate by its instance and cell and connects its clock to the deepest net that clocks nine in ten of its launching registers, moving up while its registers are more than 10 ps later than the launchers. In F0 the tree builder hangs ``u_collect.u_out_gate`` on its launchers' branch by itself, which the script reports and keeps, so the last repair keeps no setup margin.
 
-The top's hold repair puts fixes behind each input's buffer. F0's ``s_axis_ptr_tvalid`` drives a single AND gate behind its buffer, whose output feeds both ``u_ingress.flags_q[2]``, clocked 41 ps after the mean arrival at FF, and the enable of the spine's root clock gate. The first F0 top took three hold buffers (62 ps) ahead of that AND gate, and the enable's setup read +78.9 ps in sign-off against the goal of +80. ``flow/monza_rb/input_forks.tcl`` keeps the nets behind each input's buffer free of fixes up to the first that forks or drives a register or a slice (9 nets in F0), so the fixes stand on the branches that need them, and the top then sets up by +100.5 ps.
+The top's hold repair puts fixes behind each input's buffer. F0's ``s_axis_ptr_tvalid`` drives a single AND gate behind its buffer, whose output feeds both ``u_ingress.flags_q[2]``, clocked 41 ps after the mean arrival at FF, and the enable of the spine's root clock gate. The first F0 top took three hold buffers (62 ps) ahead of that AND gate, and the enable's setup read +78.9 ps in sign-off against the goal of +80. ``flow/monza_rb/input_forks.tcl`` keeps the nets behind each input's buffer free of fixes up to the first that forks or drives a register or a slice (9 nets in F0), so the fixes stand on the branches that need them (run 026).
+
+The same final repair, with both corners in one session, reads the slices' results into the spine's first return registers (``u_spine.g_back[n].tap_result_q``) about 10 ps better at FF than sign-off does. The first top on the mended RTL held by -1.6 ps at FF on ``u_slice5/res_data[56]`` into ``g_back[5].tap_result_q[56]``. In F0's layout mode those registers keep 10 ps more hold uncertainty (``constraints/monza_rb.sdc``), which the repair pads on the return paths alone (4,389 hold buffers against 3,922), and the top holds by +4.1 ps (run 027).
 
 F0 supply
 ~~~~~~~~~
 
-The top's drop grows with the power density times the square of the pitch between bumps of one net. The block's density rises from 1.48 W/mm\ :sup:`2` in E0 (233.9 mW over 0.1585 mm\ :sup:`2`) to 1.56 W/mm\ :sup:`2` in F0 (231.7 mW over 0.1487 mm\ :sup:`2`), so E0's 1.14% at a pitch of 45 um becomes about 1.21%, inside the top's 2.25%. A pitch of 60 um would still read about 2.15%, too close to the limit for a plan that rests on the SRAMs' estimated power, so F0 keeps the pitch of 45 um, the first ``VDD`` bump at (22.5, 22.5) um and the 20 um pads. The narrower block still holds five columns of 15 bumps, the easternmost 16.8 um from its east edge. ``make f0-bumps`` places them on F0's routed M9 straps (``signoff/monza_rb_f0.bumps.toml``), and sign-off reads 1.22% on ``VDD`` and 1.12% on ``VSS`` in the top and 0.46% and 0.33% in the slice (run 026).
+The top's drop grows with the power density times the square of the pitch between bumps of one net. The block's density rises from 1.48 W/mm\ :sup:`2` in E0 (233.9 mW over 0.1585 mm\ :sup:`2`) to 1.57 W/mm\ :sup:`2` in F0 (233.2 mW over 0.1487 mm\ :sup:`2`), so E0's 1.14% at a pitch of 45 um becomes about 1.21%, inside the top's 2.25%. A pitch of 60 um would still read about 2.15%, too close to the limit for a plan that rests on the SRAMs' estimated power, so F0 keeps the pitch of 45 um, the first ``VDD`` bump at (22.5, 22.5) um and the 20 um pads. The narrower block still holds five columns of 15 bumps, the easternmost 16.8 um from its east edge. ``make f0-bumps`` places them on F0's routed M9 straps (``signoff/monza_rb_f0.bumps.toml``), and sign-off reads 1.23% on ``VDD`` and 1.12% on ``VSS`` in the top and 0.46% and 0.37% in the slice (run 027).
 
 F0 figures
 ~~~~~~~~~~
 
-.. list-table:: E0 (run 025) against F0 (run 026), sign-off figures
+.. list-table:: E0 (run 025), release 1.5's F0 on E0's netlists (run 026) and F0 on the mended RTL (run 027), sign-off figures
    :header-rows: 1
 
    * - figure
      - E0
-     - F0
+     - F0, run 026
+     - F0, run 027
      - F0 goal
    * - slice die
      - 15,444.6 um\ :sup:`2`
+     - 14,276.7 um\ :sup:`2`
      - 14,276.7 um\ :sup:`2`
      - at most 14,300
    * - slice cells, utilization
      - 5,615.4 um\ :sup:`2`, 49.2%
      - 5,624.7 um\ :sup:`2`, 53.4%
+     - 5,642.5 um\ :sup:`2`, 53.5%
      - at most 5,700; 50 to 54%
    * - slice setup at SS, hold at FF
      - +82.1 ps, +7.4 ps
      - +100.4 ps, +7.6 ps
+     - +90.1 ps, +7.2 ps
      - at least +70 ps
    * - slice power on the workload at TT
      - 28.67 mW
      - 28.42 mW
+     - 28.61 mW
      - at most 28.70
    * - block die
      - 158,478.7 um\ :sup:`2`
+     - 148,703.7 um\ :sup:`2`
      - 148,703.7 um\ :sup:`2`
      - at most 149,000
    * - top setup at SS, hold at FF
      - +100.8 ps, +1.9 ps
      - +100.5 ps, +4.3 ps
+     - +83.3 ps, +4.1 ps
      - at least +80 ps
    * - block power, the top's own
      - 233.86 mW, 4.494 mW
      - 231.67 mW, 4.341 mW
+     - 233.19 mW, 4.286 mW
      - at most 234.0; 4.40
    * - IR drop, top and slice
      - 1.14%, 0.37%
      - 1.22%, 0.46%
+     - 1.23%, 0.46%
      - 2.25%, 0.75%
