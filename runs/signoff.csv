@@ -169,19 +169,19 @@ monza_rb-f0,bench_rows15_descriptors_per_kcycle,2159
 monza_rb-f0,bench_rows20444_descriptors_per_kcycle,3559
 monza_rb-f0,bench_rows288_descriptors_per_kcycle,7977
 monza_rb-f0,bench_rows450_descriptors_per_kcycle,7985
-monza_rb-f0,cell_area_um2,4360.51
+monza_rb-f0,cell_area_um2,4475.29
 monza_rb-f0,core_area_um2,147707
 monza_rb-f0,die_area_um2,148704
 monza_rb-f0,excepted_endpoints,4
 monza_rb-f0,exceptions,6
-monza_rb-f0,hold_slack_ns,0.004272
+monza_rb-f0,hold_slack_ns,0.004135
 monza_rb-f0,max_delays_ns,0.586
 monza_rb-f0,period_ns,1.176
-monza_rb-f0,power_mw,231.674
-monza_rb-f0,setup_slack_ns,0.100538
-monza_rb-f0,synth_cells,15454
+monza_rb-f0,power_mw,233.186
+monza_rb-f0,setup_slack_ns,0.083345
+monza_rb-f0,synth_cells,15479
 monza_rb-f0,timed_endpoints,36529
-monza_rb-f0,wire_length_um,360856
+monza_rb-f0,wire_length_um,362881
 monza_rb-g1000,bench_cycles,3206
 monza_rb-g1000,bench_descriptors_per_kcycle,7979
 monza_rb-g1000,bench_heavy_descriptors_per_kcycle,6290
@@ -372,18 +372,18 @@ rb_slice-f0,bench_rows15_descriptors_per_kcycle,2159
 rb_slice-f0,bench_rows20444_descriptors_per_kcycle,3559
 rb_slice-f0,bench_rows288_descriptors_per_kcycle,7977
 rb_slice-f0,bench_rows450_descriptors_per_kcycle,7985
-rb_slice-f0,cell_area_um2,5624.75
+rb_slice-f0,cell_area_um2,5642.53
 rb_slice-f0,core_area_um2,14000.1
 rb_slice-f0,die_area_um2,14276.7
 rb_slice-f0,excepted_endpoints,0
 rb_slice-f0,exceptions,2
-rb_slice-f0,hold_slack_ns,0.007576
+rb_slice-f0,hold_slack_ns,0.007204
 rb_slice-f0,period_ns,1.176
-rb_slice-f0,power_mw,28.4166
-rb_slice-f0,setup_slack_ns,0.100402
-rb_slice-f0,synth_cells,25502
-rb_slice-f0,timed_endpoints,36030
-rb_slice-f0,wire_length_um,223768
+rb_slice-f0,power_mw,28.6124
+rb_slice-f0,setup_slack_ns,0.090138
+rb_slice-f0,synth_cells,25575
+rb_slice-f0,timed_endpoints,35932
+rb_slice-f0,wire_length_um,247426
 rb_slice-g1000,bench_cycles,3206
 rb_slice-g1000,bench_descriptors_per_kcycle,7979
 rb_slice-g1000,bench_heavy_descriptors_per_kcycle,6290
