@@ -48,3 +48,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,monza_rb,final,0.0789,0.000,0.0036,0,,4361.4,F0 top 1 (sign-off slack alone): s_axis_ptr_tvalid to the spine's root clock gate through three hold buffers ahead of the input's first fork
 026,monza_rb,final,,,-0.0682,0,,4260.8,F0 top 2: 1324 nets behind input buffers kept free of hold fixes up to the registers; hold unrepaired in the flow; not signed off
 026,monza_rb,final,0.1005,0.000,0.0043,0,0,4360.5,F0 top sign-off: 219.34 x 677.97 um; block 231.67 mW; the top's own 4.341 mW; no PE output hold buffer in the strip
+027,rb_slice,grt,0.0506,0.000,0.0240,,,5712.6,F0 slice 1 on the mended RTL with run 026's settings: 1417 clock buffers; +54.1 ps routed; not signed off
+027,rb_slice,final,0.0786,0.000,0.0074,0,0,5644.7,F0 slice 5 (synthesis at 75 ps of setup uncertainty) signed off but for power: 28.867 mW against 28.70; bench runs 14 against 12
+027,rb_slice,final,0.0901,0.000,0.0072,0,0,5642.5,F0 slice sign-off: clones past 120 um and tree leaves at 45 ps; 53.5%; 28.61 mW
+027,monza_rb,final,0.1104,0.000,-0.0016,0,,4419.9,F0 top 1 (sign-off slack alone): u_slice5/res_data[56] into g_back[5].tap_result_q[56] at FF
+027,monza_rb,final,0.1102,0.000,0.0058,0,,4457.9,F0 top 2 (sign-off slack alone): spine's first return registers keep 10 ps more hold in the layout; the routed top failed f0-reset-x-top on the spine's root header bit
+027,monza_rb,final,0.0833,0.000,0.0041,0,0,4475.3,F0 top sign-off: the ingress's header slot from its ready register again; 219.34 x 677.97 um; block 233.19 mW; the top's own 4.286 mW
