@@ -203,7 +203,9 @@ slice's run had judged the bench with the earlier ingress:
    fail rb_slice: build/signoff/rb_slice-f0/report.json says PASS, but changed since: build/f0/rtl/rb_ingress.sv
 
 Both slice runs were made again on the final RTL and the same layout, and the top's runs
-followed them.
+followed them. ``make f0-limits`` found the 10 ps hold uncertainty and the 110 ps transition
+limit in every mode and corner of both release runs, and ``make handoff-f0`` wrote F0's folder
+of 35 files.
 
 Sign-off
 --------
@@ -214,7 +216,7 @@ Sign-off
    SIGNOFF PASS rb_slice-f0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
    figures: ... synth_cells=15479 die_area_um2=1.487e+05 core_area_um2=1.4771e+05 cell_area_um2=4475.3 ... power_mw=233.19 period_ns=1.176 setup_slack_ns=0.083345 hold_slack_ns=0.004135
    SIGNOFF PASS monza_rb-f0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (--record)
-   @TOPRELEASE@
+   SIGNOFF PASS monza_rb-f0: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 .. list-table:: F0 of release 1.5 (run 026) against F0 on the mended RTL (run 027), sign-off figures
    :header-rows: 1
