@@ -35,11 +35,11 @@ two tests as runs of their own ("bench/runs: 14 runs (at most 12)").
 The slice
 ---------
 
-The mended netlist laid out with F0's settings of run 026 missed every slice goal but the
-die. Its synthesis met its own estimate by 5 ps, as E0's does, but the layout came out 44
+The mended netlist laid out with F0's settings of run 026 missed the slice's setup and cell
+goals. Its synthesis met its own estimate by 5 ps, as E0's does, but the layout came out 44
 ps worse than run 026's at global route, with a tree of 1,417 clock buffers against 893.
-``report_failing_paths`` on the two global-routed slices puts the loss in the logic of the
-diff's prefix sums (909 ps against 677 to 827 ps on the worst ends) and in the skew (-35 to
+The layout tool's report of failing paths by cause, on the two global-routed slices, puts
+the loss in the logic of the diff's prefix sums (909 ps against 677 to 827 ps on the worst ends) and in the skew (-35 to
 -30 ps against -23 to -15 ps). The reset fix alone, with the bank as D0's, gave +49.4 ps,
 so the loss is the draw of a changed netlist and not the lookup's logic.
 
@@ -112,13 +112,13 @@ so the loss is the draw of a changed netlist and not the lookup's logic.
      - +102.9, +80.7, +75.9
      - 5,697.4
      - 29.347
-   * - 10: as 5, leaves at 45 ps (load ratio 0.83)
+   * - 10: as 5, the tree's leaves aiming at 45 ps
      - 77
      - 870
      - +101.4, +74.1, +74.1
      - 5,646.5
      - 28.936; routed, 28.709
-   * - 11: as 10, load ratio 0.9
+   * - 11: as 10, leaves at 49 ps
      - 77
      - 890
      - +101.4, +85.9, +86.0
@@ -145,8 +145,8 @@ trunk of 264 cells (1.544 mW) and 28.612 mW.
 Trials that changed nothing: a synthesis of four tries kept its first build, and the
 placer's register spreading turned off, or a higher effort of the layout tool given in
 make's environment, gave trial 1's figures at every stage. The tree with useful skew and the
-SRAM clock lead built in as skew (``-useful_skew 25 -latency_as_skew``) still reported no
-skew on purpose and read +42.5 ps at global route. Leaves at 40 ps (load ratio 0.72) read
+SRAM clock lead built in as skew still built no skew on purpose (``tools/README.rst``) and
+read +42.5 ps at global route. Leaves at 40 ps read
 +27.3 ps.
 
 ``rb_slice-f0`` passed whole with ``--record`` on this layout (the same figures came again in the runs of *Sign-off* below, on the final RTL):
