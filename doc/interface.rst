@@ -233,7 +233,7 @@ Latency
 
 A pointer beat that completes a chunk, accepted at rising edge t when the slice is otherwise idle and holds a descriptor credit, gives that chunk's descriptor with ``pe<n>_desc_valid`` high for exactly the cycle that ends at rising edge t + 11. This figure is the same on every port and for every slice. A stripe's last beat completes its last chunk as well. A beat that completes several chunks gives one descriptor a cycle, the first at t + 11.
 
-The figure holds when the slice's FIFO, cutter and sequencer hold nothing older, a credit is available, and the entry of a new split row is free. Otherwise the descriptor waits for those, and descriptors of one slice never overtake each other. The beats of one slice pass its cutter in order, each for one cycle for every chunk that it completes and for at least one cycle. A beat that completes k chunks therefore delays every later beat of its slice by k - 1 cycles, until a gap in that slice's beats takes the delay up. With beats back to back, for example, the beats behind one that completes three chunks give their descriptors at t + 13 from their own accepting edges.
+The figure holds when the slice's FIFO, cutter and sequencer hold nothing older, a credit is available, the entry of a new split row is free, and the bank of a split row that the chunk ends has room in its close queue. Otherwise the descriptor waits for those, and descriptors of one slice never overtake each other. A close queue holds four closes and has room while at least two of them are free. A close waits for a cycle in which its bank has no partial waiting, unless it leaves with a partial of its own row, so the queue fills while the bank takes a partial of other rows every cycle. The beats of one slice pass its cutter in order, each for one cycle for every chunk that it completes and for at least one cycle. A beat that completes k chunks therefore delays every later beat of its slice by k - 1 cycles, until a gap in that slice's beats takes the delay up. With beats back to back, for example, the beats behind one that completes three chunks give their descriptors at t + 13 from their own accepting edges.
 
 Partials
 --------
