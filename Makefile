@@ -19,6 +19,7 @@ include flow/d0_checks.mk
 include flow/d0_verify.mk
 include flow/e0.mk
 include flow/f0.mk
+include flow/input_forks.mk
 
 .PHONY: ci model-test bench design-slice early-slice early-top vectors check-bad-inputs
 .PHONY: signoff signoff-slice signoff-top figures-slice figures-top bumps handoff
