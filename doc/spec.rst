@@ -1074,7 +1074,7 @@ F0 top
 
 E0's top kept 100 ps of setup in hand on its last repair because the collector's output gate stood on another trunk than the registers that launch into ``out_data_q``, with which it shared three levels of the tree. Its paths then kept 20 ps of reconvergence credit at SS where the launchers' own branch gives 46 ps. After the tree ``flow/monza_rb/gate_branches.tcl`` finds each named gate by its instance and cell and connects its clock to the deepest net that clocks nine in ten of its launching registers, moving up while its registers are more than 10 ps later than the launchers. In F0 the tree builder hangs ``u_collect.u_out_gate`` on its launchers' branch by itself, which the script reports and keeps, so the last repair keeps no setup margin.
 
-The top's hold repair puts fixes behind each input's buffer. F0's ``s_axis_ptr_tvalid`` drives a single AND gate behind its buffer, whose output feeds both ``u_ingress.flags_q[2]``, clocked 41 ps after the mean arrival at FF, and the enable of the spine's root clock gate. The first F0 top took three hold buffers (62 ps) ahead of that AND gate, and the enable's setup read +78.9 ps in sign-off against the goal of +80. ``flow/monza_rb/input_forks.tcl`` keeps the nets behind each input's buffer free of fixes up to the first that forks or drives a register or a slice (9 nets in F0), so the fixes stand on the branches that need them (run 026).
+The top's hold repair puts fixes behind each input's buffer. ``flow/monza_rb/input_forks.tcl`` keeps the nets behind each input's buffer free of fixes up to the first that forks or drives a register or a slice, so that the fixes stand on the branches that need them. In release 1.5's F0 top, ``s_axis_ptr_tvalid`` drove a single AND gate behind its buffer, whose output fed both ``u_ingress.flags_q[2]``, clocked 41 ps after the mean arrival at FF, and the enable of the spine's root clock gate; three hold buffers (62 ps) ahead of that gate had left the enable's setup at +78.9 ps in sign-off against the goal of +80, and the rule moved them onto the branches (9 nets kept free, run 026). The rule stops at a fork. In the mended RTL, ``s_axis_ptr_tvalid``'s buffer drives two AND gates: one toward ``u_ingress.flags_q[1]`` and ``flags_q[2]``, the other toward ``u_dispatch.slice_q`` and the root gate's enable. The final repair put three hold buffers on that fork's net, ahead of both branches: 88.8 ps at SS and 45.5 ps at FF, where the branches keep 28.6 and 17.5 ps of hold with them. The paths from ``s_axis_ptr_tvalid`` through them to ``u_ingress.flags_q[1]`` and ``ready_q`` are the top's two worst in sign-off, +83.3 and +90.9 ps at SS, and the next is a collector path at +132.7 ps. The top laid out before the header slot's change, with no buffer ahead of ``s_axis_ptr_tvalid``'s first fork, read +110.2 ps. Fifteen inputs of F0's routed top carry hold buffers ahead of their first fork, and only ``s_axis_ptr_tvalid``'s bind the top's setup (``make f0-input-forks``, run 028).
 
 The same final repair, with both corners in one session, reads the slices' results into the spine's first return registers (``u_spine.g_back[n].tap_result_q``) about 10 ps better at FF than sign-off does. The first top on the mended RTL held by -1.6 ps at FF on ``u_slice5/res_data[56]`` into ``g_back[5].tap_result_q[56]``. In F0's layout mode those registers keep 10 ps more hold uncertainty (``constraints/monza_rb.sdc``), which the repair pads on the return paths alone (4,389 hold buffers against 3,922), and the top holds by +4.1 ps (run 027).
 
