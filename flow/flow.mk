@@ -1,6 +1,7 @@
 PROJECT_DIR ?= $(abspath .)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD ?= openroad
 
 include $(PROJECT_DIR)/tools/tools.mk
