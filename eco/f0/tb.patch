@@ -59,7 +59,15 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    // results sink
    int          sink_mode = 0;
    int          sink_rate = 256;
-@@ -652,6 +662,34 @@
+@@ -225,6 +235,7 @@
+   logic [95:0] last_desc [SLICES];
+   int          exact_checks [SLICES];
+   int          descriptors_total = 0;
++  int          late_descriptors = 0;
+ 
+   // results checks
+   logic        res_seen = 1'b0;
+@@ -652,6 +663,34 @@
        fail($sformatf("status_flags %b before any input was accepted", status_flags));
    endfunction
  
@@ -94,7 +102,15 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    function automatic void check_unknowns();
      if ($isunknown({ptr_ready, res_valid, status_flags}))
        fail("unknown value on s_axis_ptr_tready, m_axis_res_tvalid or status_flags");
-@@ -979,12 +1017,16 @@
+@@ -777,6 +816,7 @@
+                        show_desc(desc_data[n]), cycle - expected.earliest + DESC_LATENCY, DESC_LATENCY));
+       exact_checks[n]++;
+     end
++    if (cycle > expected.earliest) late_descriptors++;
+ 
+     desc_edges.push_back(cycle);
+     if (slice_descriptors[n] == 0) slice_first[n] = cycle;
+@@ -979,12 +1019,16 @@
      end
  
      if (!rst_n) begin
@@ -113,7 +129,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
      end else begin
        if (!in_service) begin
          in_service = 1'b1;
-@@ -1486,6 +1528,184 @@
+@@ -1486,6 +1530,184 @@
      expect_flags("range after a reset in mid-range", 6'b001000);
    endtask
  
@@ -298,7 +314,53 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    task automatic test_stripes();
      int queued, held, started, steps, counts [5];
      counts = '{1, 63, 64, 65, 100};
-@@ -2114,24 +2334,35 @@
+@@ -1896,6 +2118,45 @@
+     bank_pick_order();
+   endtask
+ 
++  // A close leaves its bank in a cycle with no partial waiting, unless a partial of its own row
++  // takes it along. Most rows are split here and the spaced partials of each row start up to 24
++  // cycles after its descriptor, so the banks take a partial in most cycles and closes wait
++  // behind one whose row is late. Many rows then have every partial merged before their close
++  // leaves, and the close completes them alone.
++  task automatic test_closes();
++    int chunk_sizes [3];
++    int ranges, descriptors, records, late, size, share;
++    chunk_sizes = '{16, 24, 32};
++    for (int n = 0; n < SLICES; n++) begin
++      pe_settings[n] = default_pe_settings(n);
++      pe_settings[n].spaced = 1'b1;
++    end
++    all_pe(1, 6, 1024);
++    sink_mode = 0;
++    beat_gap = 0;
++    beat_gap_random = 0;
++    reset_block();
++
++    ranges = ranges_closed;
++    descriptors = descriptors_total;
++    records = records_total;
++    late = late_descriptors;
++    for (int i = 0; i < 9; i++) begin
++      size = chunk_sizes[i % 3];
++      share = random_between(70, 100);
++      lengths.delete();
++      repeat (random_between(960, 1040))
++        lengths.push_back(longint'((random_below(100) < share) ? random_between(size / 2, 3 * size + 5) : random_below(3)));
++      send_range(random_first_row(), random32(), size);
++      wait_drained();
++      check_flags();
++    end
++    for (int n = 0; n < SLICES; n++) pe_settings[n].spaced = 1'b0;
++    $display("closes: %0d ranges, %0d descriptors, %0d records, %0d descriptors past the %0d-cycle latency",
++             ranges_closed - ranges, descriptors_total - descriptors, records_total - records,
++             late_descriptors - late, DESC_LATENCY);
++  endtask
++
+   function automatic logic [31:0] address_in_slice(int n, int offset);
+     return address_of(row_number(longint'(64 * n + offset)));
+   endfunction
+@@ -2114,24 +2375,39 @@
  
    initial begin
      int seed;
@@ -307,7 +369,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", error_limit));
-+    // F0's tests run behind reset and malformed, which C1's bench runs alone under this plusarg
++    // F0's tests run behind reset, malformed and banks, which C1's bench runs alone under this plusarg
 +    without_f0_tests = $test$plusargs("without_f0_tests");
      random_state = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
  
@@ -328,11 +390,16 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
 +    end
      else if (test_name == "spacing") test_spacing();
      else if (test_name == "results") test_results();
-     else if (test_name == "banks") test_banks();
+-    else if (test_name == "banks") test_banks();
++    else if (test_name == "banks") begin
++      test_banks();
++      if (!without_f0_tests) test_closes();
++    end
      else if (test_name == "corners") test_corners();
      else if (test_name == "random") test_random();
 +    else if (test_name == "strays") test_strays();
 +    else if (test_name == "reset_ports") test_reset_ports();
++    else if (test_name == "closes") test_closes();
      else fail($sformatf("unknown test %s", test_name));
  
      wait_drained();
