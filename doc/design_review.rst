@@ -59,7 +59,7 @@ First review
      - Closes take bank slots, so 15-nonzero rows at C = 16 run at 0.71 descriptors a cycle on two banks.
      - medium
      - Partials first, closes in idle slots or with a partial of their row. The bank count is set by the workload (three banks, run 012).
-     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. Other bank counts need a parameter override, which the bench may not make, so they were run outside it (run 012).
+     - ``banks``: the 15-nonzero stream and the 20, 4, 4, 4 pattern, rate printed. Other bank counts need a parameter override, which the bench may not make, so they were run outside it (run 012). ``closes`` (F0's bench, behind ``banks``): nine ranges of mostly split rows at C = 16, 24 and 32 with each row's partials spaced and late, so that closes wait behind other rows' partials and complete their rows alone, every record exact (run 028).
    * - R10
      - A run of one row's chunks merges one partial every two cycles, so 160-nonzero rows at C = 16 hold a slice near 0.5 descriptors a cycle.
      - medium
@@ -288,7 +288,7 @@ The plan of D0 was reviewed against the requirements, the whole plan, release 1.
      - The slices aim at 31.9 mW or less, and the top's own power may not grow.
      - The power of ``rb_slice-d0`` and ``monza_rb-d0`` and the top's own share (run 023): the slice's 29.35 mW meets the aim, and the top's own 4.447 mW misses it by 0.071 mW, which stays open as ``d0_top_power`` in the pending list.
 
-The reviewer also estimated, from the RTL and the workload, that the bank queues, the FIFO side fields, the occupancy bits and the forwarding copies stop about 4,300 flip-flop clocks a cycle, 3.7 to 5.5 mW a slice against the 3.6 mW that the goal needs. Run 022 measured 6.1 mW for the same groups once the leaf buffers are counted, and D0 gates the queues, the loop stages and the side fields, which run 023 measures at 6.3 mW less for the slice.
+The review also estimated, from the RTL and the workload, that the bank queues, the FIFO side fields, the occupancy bits and the forwarding copies stop about 4,300 flip-flop clocks a cycle, 3.7 to 5.5 mW a slice against the 3.6 mW that the goal needs. Run 022 measured 6.1 mW for the same groups once the leaf buffers are counted, and D0 gates the queues, the loop stages and the side fields, which run 023 measures at 6.3 mW less for the slice.
 
 Stepping E0
 -----------
@@ -349,7 +349,7 @@ The plan of E0 was reviewed against the requirements, the whole plan, release 1.
      - The slice keeps D0's port budgets, and flat timing across both levels holds them to the real paths.
      - ``signoff/rb_slice_e0.toml`` with D0's budgets; ``make e0-flat-timing`` at SS and FF (run 025: flat setup +82.1 ps at SS and hold +1.9 ps at FF meet their limits; the PE inputs' hold reads 2.4 ps apart from the views, open as ``e0_flat_pe_inputs``).
 
-The reviewer found the levers sound on the common cases: equivalence pairs registers behind clones as behind gates, the reset and test-enable checks of the gates hold for clones, and the SRAM gates and their 60 ps lead are untouched, since only gates of registers are cloned. The synthesis clock gates came later, from run 025's power trials, and were held to the same checks.
+The review found the levers sound on the common cases: equivalence pairs registers behind clones as behind gates, the reset and test-enable checks of the gates hold for clones, and the SRAM gates and their 60 ps lead are untouched, since only gates of registers are cloned. The synthesis clock gates came later, from run 025's power trials, and were held to the same checks.
 
 Derivative F0
 -------------
@@ -390,4 +390,4 @@ The plan of F0 was reviewed against the requirements, the whole plan, release 1.
      - The column narrows only above those floors and only where the congestion map at global route shows room.
      - The top's congestion map at global route (``runs/026-monza_rb-f0-congestion.png``): the hottest gcells, up to 112% of their tracks, lie along the column's east side over its whole height, so the column stays 34 um (run 026).
 
-The reviewer found sound the two die goals together (a 14,300 um\ :sup:`2` slice gives a block of about 148,900 um\ :sup:`2`), the pin density on both edges with the height kept, the band between the macro columns, the supply shares and the setup goals. Found later, on E0's routed databases and on F0's first top, and fixed at their causes: the slice's views read tied inputs as switching together (``make f0-flat-timing`` and ``f0-check-views``, PE inputs within 0.5 ps), E0's slices 4 and 5 were clocked ahead of the top's registers with a 15 ps hold margin on their shortest PE outputs (``make f0-check-floorplan-top``, no hold buffer ahead of a PE port buffer), and F0's first top put three hold buffers ahead of an input's first fork, on the enable of the spine's root clock gate (``monza_rb-f0`` setup, +78.9 ps before and +100.5 ps after; run 026).
+The review found sound the two die goals together (a 14,300 um\ :sup:`2` slice gives a block of about 148,900 um\ :sup:`2`), the pin density on both edges with the height kept, the band between the macro columns, the supply shares and the setup goals. Found later, on E0's routed databases and on F0's first top, and fixed at their causes: the slice's views read tied inputs as switching together (``make f0-flat-timing`` and ``f0-check-views``, PE inputs within 0.5 ps), E0's slices 4 and 5 were clocked ahead of the top's registers with a 15 ps hold margin on their shortest PE outputs (``make f0-check-floorplan-top``, no hold buffer ahead of a PE port buffer), and F0's first top put three hold buffers ahead of an input's first fork, on the enable of the spine's root clock gate (``monza_rb-f0`` setup, +78.9 ps before and +100.5 ps after; run 026).
