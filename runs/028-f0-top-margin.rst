@@ -1,11 +1,12 @@
-028: the F0 top's setup margin, and checks after release 1.6
-==============================================================
+028: the F0 top's setup margin, a bench test for lone closes, and checks after release 1.6
+==========================================================================================
 
-Run 028 lays nothing out and signs nothing off. It reads release 1.6's routed F0 top (run
-027, commit ``4087d27``) to find why its setup margin fell from +110.2 ps to +83.3 ps
-between the last two tops of run 027, checks the flow against the corrected notes on
-writing a block's timing views, and tries the ``b0_limits`` row again. The reports ran at
-8 threads on the working build's databases.
+Run 028 lays nothing out. It reads release 1.6's routed F0 top (run 027, commit
+``4087d27``) to find why its setup margin fell from +110.2 ps to +83.3 ps between the last
+two tops of run 027, adds a test to F0's bench that catches the merge-bank mutant that
+survived in the top since D0, signs F0's released layouts off again on that bench, checks
+the flow against the corrected notes on writing a block's timing views, and tries the
+``b0_limits`` row again. The reports ran at 8 threads on the working build's databases.
 
 The top's setup margin
 ----------------------
@@ -85,6 +86,78 @@ later layout of the top could keep a fork's net behind an input's buffer free as
 that each branch takes the fixes that its own hold needs; the tool may then buffer at the
 gates' outputs, on nets that the ``_18619_`` branch shares with ``flags_q[1]``'s path, so
 the gain is not known until it is laid out.
+
+A test for lone closes
+----------------------
+
+Mutant 28 of the top's draw had survived every bench run of D0, E0 and F0:
+
+.. code-block:: text
+
+   28,all,survived,,"rb_merge_bank.sv:249: bit 0 of 'close_row_slot[close_read]' stuck at 0, in the logic of u_slice1.g_bank[2].u_bank.issue_row (Yosys's $not, pin Y, bit 0 of 2)"
+
+The fault reads the wrong slot of one bank's close queue for the row number of a close that
+leaves the queue alone. That row number is used only where the close completes its row,
+that is where every partial of the row has merged before the close leaves. A close waits
+for a cycle in which its bank has no partial waiting, so this needs a bank that takes
+partials for many cycles while a close waits at the head of its queue behind a late row.
+
+F0's bench gains the test ``closes``, written from the interface and the specification by
+an author other than the RTL's, which runs behind ``banks`` (``+without_f0_tests`` leaves it
+out, and ``make f0-bench-same`` still finds C1's twelve runs logged alike). It sends nine
+ranges of 960 to 1,040 rows at C = 16, 24 and 32 in turn, 70% to 100% of whose rows hold
+C/2 to 3C + 5 nonzeros and the rest 0 to 2, with pointer beats back to back. Every PE
+cluster takes each descriptor at once and returns each partial 1 to 6 cycles after it is
+due, two to a beat, with each row's partials spaced (the bench's ``spaced`` setting, which
+starts them up to 23 cycles late and leaves 1 to 3 cycles between them). The records are
+held to the bench's scoreboard. A lighter load (12% to 30% split rows, partials 1 to 6 cycles late and not spaced) left no
+close to complete a row alone in these ranges, and did not catch the fault.
+
+Two copies of F0's RTL with the fault written in by hand, in ``u_slice1.g_bank[2]`` alone
+(the slot's bit 0 read as 1, and as 0), were the bad inputs. In the simulator both fail
+``closes`` for seeds 1 to 3, with 5 to 8 errors before the bench stops, and 8 to 20 and 5 to
+14 errors over seeds 1 to 8 with no error limit. F0's RTL passes for seeds 1 to 8. The first
+lines on the copy that reads bit 0 as 1, seed 1:
+
+.. code-block:: text
+
+   BENCH FAIL at edge 1089 (t0 + 1071): row 122530040 (address 285d3695): sum 3f3df836, expected c7543c99
+   BENCH FAIL at edge 1101 (t0 + 1083): second record for row 122530040
+
+The ``banks`` run now takes 9,608 cycles (4,568 before) and 2.5 s in sign-off's simulator.
+Its summary line:
+
+.. code-block:: text
+
+   closes: 9 ranges, 15026 descriptors, 7569 records, 14132 descriptors past the 11-cycle latency
+
+Sign-off's own draw on F0's top with the new bench (``--only ... mutants``) catches mutant 28
+in the ``banks`` run, and only the control mutant 96 survives (30 of 30, 19 of 20). The
+slice's draw is unchanged: 30 of 30, and 19 of 20 with mutant 97.
+
+Sign-off on the new bench
+-------------------------
+
+The bench is in the sign-off reports of both levels, so F0's released layouts were signed
+off again on it, without a change to any layout, constraint or RTL file (``--record`` at 6
+threads for the slice and 12 for the top, ``--release`` at 8):
+
+.. code-block:: text
+
+   SIGNOFF PASS rb_slice-f0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (--record)
+   SIGNOFF PASS rb_slice-f0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS monza_rb-f0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (--record)
+   SIGNOFF PASS monza_rb-f0: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+Every recorded figure came out as in run 027, so ``runs/signoff.csv`` did not change: the
+slice +90.1 ps, +7.2 ps, 5,642.5 um\ :sup:`2` and 28.612 mW, the top +83.3 ps, +4.1 ps,
+4,475.3 um\ :sup:`2` of its own cells and 233.19 mW for the block. The design check of
+both levels read the same 12 runs, and ``make f0-bench-same`` passed.
+
+``.ci/run`` stopped at ``equiv-slice`` in a clean clone run with an empty environment, since
+``tools/equiv.sh`` reads ``FLOW_HOME`` from it; ``flow/flow.mk`` now exports it. In a clean
+clone of commit ``e38196c``, with an empty environment and beside the top's ``--release``
+run, ``.ci/run`` then passed in about 25 minutes, F0's mutants taking 916 s of it.
 
 Timing views, one corner a session
 ----------------------------------
