@@ -152,7 +152,9 @@ threads for the slice and 12 for the top, ``--release`` at 8):
 Every recorded figure came out as in run 027, so ``runs/signoff.csv`` did not change: the
 slice +90.1 ps, +7.2 ps, 5,642.5 um\ :sup:`2` and 28.612 mW, the top +83.3 ps, +4.1 ps,
 4,475.3 um\ :sup:`2` of its own cells and 233.19 mW for the block. The design check of
-both levels read the same 12 runs, and ``make f0-bench-same`` passed.
+both levels read the same 12 runs, ``make f0-bench-same`` passed, and ``make f0-limits`` found
+the 10 ps hold uncertainty and the 110 ps transition limit in every mode and corner of both
+``--release`` runs.
 
 ``.ci/run`` stopped at ``equiv-slice`` in a clean clone run with an empty environment, since
 ``tools/equiv.sh`` reads ``FLOW_HOME`` from it; ``flow/flow.mk`` now exports it. In a clean
