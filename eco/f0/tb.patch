@@ -67,7 +67,19 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
  
    // results checks
    logic        res_seen = 1'b0;
-@@ -652,6 +663,34 @@
+@@ -233,6 +244,11 @@
+   logic [144:0] res_stalled_beat = '0;
+   int          records_total = 0;
+ 
++  // the slices of each record beat's two records (-1 for none), noted while a test watches
++  logic        watch_order = 1'b0;
++  int          order_first [$];
++  int          order_second [$];
++
+   // completion order within a bank
+   localparam int CLOSE_MARGIN = 4;
+   int          arrivals = 0;
+@@ -652,6 +668,34 @@
        fail($sformatf("status_flags %b before any input was accepted", status_flags));
    endfunction
  
@@ -102,7 +114,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    function automatic void check_unknowns();
      if ($isunknown({ptr_ready, res_valid, status_flags}))
        fail("unknown value on s_axis_ptr_tready, m_axis_res_tvalid or status_flags");
-@@ -777,6 +816,7 @@
+@@ -777,6 +821,7 @@
                         show_desc(desc_data[n]), cycle - expected.earliest + DESC_LATENCY, DESC_LATENCY));
        exact_checks[n]++;
      end
@@ -110,7 +122,32 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
  
      desc_edges.push_back(cycle);
      if (slice_descriptors[n] == 0) slice_first[n] = cycle;
-@@ -979,12 +1019,16 @@
+@@ -878,6 +923,16 @@
+     range_record_rate = (record_count > 1) ? record_count * 1000 / (record_last - record_first + 1) : 0;
+   endfunction
+ 
++  function automatic int slice_of(logic [31:0] address);
++    if (!rows.exists(address)) return -1;
++    return rows[address].slice;
++  endfunction
++
++  function automatic void note_beat(logic [31:0] first_address, logic two, logic [31:0] second_address);
++    order_first.push_back(slice_of(first_address));
++    order_second.push_back(two ? slice_of(second_address) : -1);
++  endfunction
++
+   function automatic void take_closing();
+     if (res_keep !== 16'h0000 || res_data[127:32] !== '0)
+       fail($sformatf("closing beat with tkeep %h and data %h", res_keep, res_data));
+@@ -916,6 +971,7 @@
+     last_activity = cycle;
+     res_seen = 1'b1;
+     res_last_sent = beat;
++    if (watch_order && res_last !== 1'b1) note_beat(res_data[63:32], res_keep === 16'hFFFF, res_data[127:96]);
+     if (res_last === 1'b1) begin
+       take_closing();
+     end else if (res_keep === 16'hFFFF) begin
+@@ -979,12 +1035,16 @@
      end
  
      if (!rst_n) begin
@@ -129,7 +166,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
      end else begin
        if (!in_service) begin
          in_service = 1'b1;
-@@ -1486,6 +1530,184 @@
+@@ -1486,6 +1546,184 @@
      expect_flags("range after a reset in mid-range", 6'b001000);
    endtask
  
@@ -314,7 +351,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    task automatic test_stripes();
      int queued, held, started, steps, counts [5];
      counts = '{1, 63, 64, 65, 100};
-@@ -1896,6 +2118,45 @@
+@@ -1896,6 +2134,45 @@
      bank_pick_order();
    endtask
  
@@ -360,7 +397,140 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
    function automatic logic [31:0] address_in_slice(int n, int offset);
      return address_of(row_number(longint'(64 * n + offset)));
    endfunction
-@@ -2114,24 +2375,39 @@
+@@ -2009,6 +2286,132 @@
+     for (int n = 0; n < SLICES; n++) pe_settings[n].park = 1'b0;
+   endtask
+ 
++  // The collector takes merged rows from up to two slices a cycle, in round robin starting after
++  // the last slice taken, and each slice holds up to COLLECT_CREDITS of them there. With every
++  // partial parked, the bench first completes one row in slice lead with the results port open,
++  // so that lead is the last slice taken. It then stalls the port and completes rows_per_slice
++  // rows in every slice, more than the collector's buffer and its three beat registers (output,
++  // skid and pick) hold, and waits until no partial has moved for QUIET cycles. From then on every
++  // slice has merged rows waiting at each pick. Once the port takes a beat every cycle, the beats
++  // after the three held ones must each take two slices, s and s + 1, with s after the last slice
++  // of the beat before, for CHECKED_BEATS beats, four rounds of the eight slices.
++  localparam int COLLECT_CREDITS = 4;
++  localparam int HELD_BEATS = 3;
++  localparam int CHECKED_BEATS = 16;
++
++  // each parked partial of the row at this stripe offset, in the slices that mask marks
++  task automatic release_row(int offset, logic [SLICES-1:0] mask);
++    int chunks [SLICES];
++    int most;
++    most = 0;
++    for (int n = 0; n < SLICES; n++) begin
++      chunks[n] = mask[n] ? rows[address_in_slice(n, offset)].chunks : 0;
++      if (chunks[n] > most) most = chunks[n];
++    end
++    for (int c = 0; c < most; c++) begin
++      for (int n = 0; n < SLICES; n++) begin
++        release_lanes[n] = {1'b0, c < chunks[n]};
++        release_rows[n] = {32'd0, row_number(longint'(64 * n + offset))};
++      end
++      wait_cycles(4);
++    end
++  endtask
++
++  task automatic collect_order_range(int lead, int rows_per_slice);
++    localparam int QUIET = 300;
++    int    sent, waited, parked [SLICES], done [SLICES], last, expected, checked, closed;
++    string seen;
++
++    all_pe(4, 4, 64);
++    for (int n = 0; n < SLICES; n++) pe_settings[n].park = 1'b1;
++    sink_mode = 0;
++    reset_block();
++    lengths.delete();
++    repeat (8 * 64) lengths.push_back(0);
++    for (int n = 0; n < SLICES; n++)
++      for (int offset = 1; offset <= rows_per_slice; offset++) lengths[64 * n + offset - 1] = longint'(random_between(17, 40));
++    closed = ranges_closed;
++    send_range(random_first_row(), random32(), 16);
++
++    // every descriptor taken and every partial parked
++    waited = 0;
++    do begin
++      @(negedge clk);
++      waited++;
++      sent = stimulus.size() == 0 && !offered && range_ingress_done;
++      for (int n = 0; n < SLICES; n++) if (expected_desc[n].size() > 0 || pe_waiting[n] > 0) sent = 0;
++    end while (sent == 0 && waited < 2000);
++    wait_cycles(4);
++    for (int n = 0; n < SLICES; n++) parked[n] = 0;
++    foreach (rows[key]) parked[rows[key].slice] += rows[key].chunks;
++    for (int n = 0; n < SLICES; n++)
++      if (pe_pending[n] != parked[n] || parked[n] == 0)
++        fail($sformatf("bench: pe%0d holds %0d partials parked, expected %0d", n, pe_pending[n], parked[n]));
++
++    // slice lead's first row leaves alone, with the port open
++    release_row(1, SLICES'(1) << lead);
++    waited = 0;
++    while (!is_recorded(address_in_slice(lead, 1)) && waited < 400) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (!is_recorded(address_in_slice(lead, 1))) fail($sformatf("no record after 400 cycles for slice %0d's row at offset 1", lead));
++    wait_cycles(20);
++
++    // the port stalls, and every other row of the range completes
++    sink_mode = 1;
++    sink_rate = 0;
++    wait_cycles(2);
++    release_row(1, ~(SLICES'(1) << lead));
++    for (int offset = 2; offset <= rows_per_slice; offset++) release_row(offset, '1);
++    waited = 0;
++    while (cycle - last_activity < QUIET && waited < 4000) begin
++      @(negedge clk);
++      waited++;
++    end
++    for (int n = 0; n < SLICES; n++) done[n] = 0;
++    foreach (rows[key])
++      if (rows[key].partials == rows[key].chunks && !rows[key].recorded) done[rows[key].slice]++;
++    for (int n = 0; n < SLICES; n++)
++      if (pe_pending[n] != 0 || done[n] < COLLECT_CREDITS + 2 * HELD_BEATS)
++        fail($sformatf("bench: slice %0d has %0d rows complete and %0d partials still held at the stalled port, expected %0d and none",
++                       n, done[n], pe_pending[n], COLLECT_CREDITS + 2 * HELD_BEATS));
++
++    // the port takes a beat every cycle
++    order_first.delete();
++    order_second.delete();
++    watch_order = 1'b1;
++    sink_mode = 0;
++    wait_closed(closed, 2000, $sformatf("range with %0d rows a slice after slice %0d's row", rows_per_slice, lead));
++    watch_order = 1'b0;
++    wait_drained();
++    check_flags();
++    for (int n = 0; n < SLICES; n++) pe_settings[n].park = 1'b0;
++
++    seen = "";
++    foreach (order_first[i]) if (i < HELD_BEATS + CHECKED_BEATS) seen = {seen, $sformatf(" %0d:%0d", order_first[i], order_second[i])};
++    checked = 0;
++    if (order_first.size() < HELD_BEATS + CHECKED_BEATS)
++      fail($sformatf("collect order: %0d record beats after the stall, expected at least %0d", order_first.size(), HELD_BEATS + CHECKED_BEATS));
++    else
++      for (int i = HELD_BEATS; i < HELD_BEATS + CHECKED_BEATS; i++) begin
++        last = (order_second[i - 1] >= 0) ? order_second[i - 1] : order_first[i - 1];
++        expected = (last + 1) % SLICES;
++        if (order_first[i] != expected || order_second[i] != (expected + 1) % SLICES) begin
++          fail($sformatf("collect order: beat %0d after the stall took slices %0d and %0d after slice %0d, expected %0d and %0d (beats:%s)",
++                         i, order_first[i], order_second[i], last, expected, (expected + 1) % SLICES, seen));
++          break;
++        end
++        checked++;
++      end
++    $display("collect_order: slice %0d taken last, then %0d rows a slice behind the stalled port; beats after it (slices):%s; %0d beats checked",
++             lead, rows_per_slice, seen, checked);
++  endtask
++
++  task automatic test_collect_order();
++    for (int lead = 0; lead < SLICES; lead++) collect_order_range(lead, 12 + lead % 3);
++  endtask
++
+   task automatic test_corners();
+     logic [95:0] vectors [4096];
+     logic [31:0] sum;
+@@ -2114,24 +2517,43 @@
  
    initial begin
      int seed;
@@ -389,8 +559,12 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
 +      if (!without_f0_tests) test_strays();
 +    end
      else if (test_name == "spacing") test_spacing();
-     else if (test_name == "results") test_results();
+-    else if (test_name == "results") test_results();
 -    else if (test_name == "banks") test_banks();
++    else if (test_name == "results") begin
++      test_results();
++      if (!without_f0_tests) test_collect_order();
++    end
 +    else if (test_name == "banks") begin
 +      test_banks();
 +      if (!without_f0_tests) test_closes();
@@ -400,6 +574,7 @@ diff -ruN a/tb/monza_rb_tb.sv b/tb/monza_rb_tb.sv
 +    else if (test_name == "strays") test_strays();
 +    else if (test_name == "reset_ports") test_reset_ports();
 +    else if (test_name == "closes") test_closes();
++    else if (test_name == "collect_order") test_collect_order();
      else fail($sformatf("unknown test %s", test_name));
  
      wait_drained();
