@@ -54,7 +54,7 @@ First review
      - A collector that grants one slice a cycle limits rows of 4.5 chunks to 4,500 descriptors a kcycle.
      - medium
      - Two slices a cycle, one-record beats when only one is ready.
-     - ``results``: rows of 288 and 450 nonzeros at C = 64, records a cycle printed
+     - ``results``: rows of 288 and 450 nonzeros at C = 64, records a cycle printed. ``collect_order`` (F0's bench, behind ``results``): the results port stalls while every slice completes more merged rows than the collector holds, then takes a beat a cycle, and sixteen beats must each take two slices in round robin from the slice after the last one taken, once for each slice taken last before the stall
    * - R9
      - Closes take bank slots, so 15-nonzero rows at C = 16 run at 0.71 descriptors a cycle on two banks.
      - medium
@@ -275,7 +275,7 @@ The plan of D0 was reviewed against the requirements, the whole plan, release 1.
    * - D2
      - ``signoff lock`` compares ``tb/`` and ``eco/c1/tb.patch``, but D0's design files could name a bench copy that D0's own patch edits. A hunk that idles the workload for 9,600 cycles after its last descriptor keeps 7,979 descriptors a kcycle and brings C1's ungated slice to about 31.0 mW.
      - medium
-     - D0's design files name C1's patched bench under ``build/c1``, which is made from locked files alone. D0's patch touches ``rtl/`` alone, and ``make d0-sources`` fails on any other hunk before it applies a patch. F0's bench is C1's with ``eco/f0/tb.patch``, whose tests run behind the ``reset`` and ``malformed`` runs, and each of C1's twelve runs must log alike on F0's RTL with C1's bench and with F0's.
+     - D0's design files name C1's patched bench under ``build/c1``, which is made from locked files alone. D0's patch touches ``rtl/`` alone, and ``make d0-sources`` fails on any other hunk before it applies a patch. F0's bench is C1's with ``eco/f0/tb.patch``, whose tests run behind the ``reset``, ``malformed``, ``results`` and ``banks`` runs, and each of C1's twelve runs must log alike on F0's RTL with C1's bench and with F0's.
      - ``signoff lock`` in every run; ``scripts/check_patch.py`` on ``tests/cases/d0_patch_bad/rtl.patch`` (a testbench hunk) in ``make check-bad-inputs``; ``make f0-bench-same`` in CI, and ``f0-bench-same-bad`` (a workload that idles 2,000 cycles longer) in ``make check-bad-inputs``.
    * - D3
      - C1 loads the forwarding copies (``write_older_data``, ``write_oldest_data`` and their entry, 135 registers a bank) at every edge, and D0 gates them on their stage's valid. A register-paired proof of D0 against C1 finds a cycle with the valid low and other data, and reports them different, although no reader selects them before they load.

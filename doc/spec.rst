@@ -995,7 +995,7 @@ Derivative F0
 
 F0 is E0's design with the mend of ``eco/f0/rtl.patch`` in a narrower slice and a narrower block. Every stepping from A0 to E0 keeps A0's outline, so that each drops in where the others stand, and E0's slice, whose cells fell to 5,615 um\ :sup:`2`, fills only 49.2% of that core. F0 gives the area back. It does not drop in where A0 to E0 stand. Its goals are a slice of at most 14,300 um\ :sup:`2` and 5,700 um\ :sup:`2` of cells, a block of at most 149,000 um\ :sup:`2`, E0's power (28.70 mW a slice, 234.0 mW the block) and setup slack of at least +70 ps in the slice and +80 ps in the top. ``STEPPING = f0`` selects E0's settings and F0's own, and F0 builds under ``build/f0`` and is signed off as ``rb_slice-f0`` and ``monza_rb-f0``.
 
-F0's RTL is D0's patched copy with ``eco/f0/rtl.patch``, which mends two faults of D0's RTL: a merge bank merges an update that reads a count of 0 only where the sequencer holds the entry open, and ``s_axis_ptr_tready`` and ``pe_part_ready`` are closed by the reset registers of their levels (see the interface's Merging and Reset). Its bench is C1's patched bench with ``eco/f0/tb.patch``, whose three tests run behind the ``reset``, ``malformed`` and ``banks`` runs (``reset_ports``, ``strays`` and ``closes``), and ``make f0-bench-same`` holds C1's twelve runs to the logs of C1's bench. F0 synthesizes both levels with E0's settings, the top against the F0 slice's view. Sign-off proves each routed F0 level against F0's RTL. Release 1.5's F0, at commit ``829636e``, took E0's netlists instead.
+F0's RTL is D0's patched copy with ``eco/f0/rtl.patch``, which mends two faults of D0's RTL: a merge bank merges an update that reads a count of 0 only where the sequencer holds the entry open, and ``s_axis_ptr_tready`` and ``pe_part_ready`` are closed by the reset registers of their levels (see the interface's Merging and Reset). Its bench is C1's patched bench with ``eco/f0/tb.patch``, whose four tests run behind the ``reset``, ``malformed``, ``results`` and ``banks`` runs (``reset_ports``, ``strays``, ``collect_order`` and ``closes``), and ``make f0-bench-same`` holds C1's twelve runs to the logs of C1's bench. F0 synthesizes both levels with E0's settings, the top against the F0 slice's view. Sign-off proves each routed F0 level against F0's RTL. Release 1.5's F0, at commit ``829636e``, took E0's netlists instead.
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,7 @@ f0-early-top: f0-sources
 	$(f0) synth-top F0_TOP_VIEW=
 	$(SIGNOFF) run signoff/monza_rb_f0.toml --early $(F0_DIR)/monza_rb/synth.v -j $(THREADS) --out $(BUILD_DIR)/signoff/monza_rb-f0.early
 
-# F0's bench patch adds tests behind the reset and malformed runs and changes none of C1's:
+# F0's bench patch adds tests behind the reset, malformed, results and banks runs and changes none of C1's:
 # each run of C1's design description, with F0's tests left out (+without_f0_tests, which
 # C1's bench ignores), logs the same on F0's RTL with C1's bench as with F0's, line for
 # line. F0_BENCH_SAME_TB
