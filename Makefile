@@ -134,7 +134,7 @@ ci-bench:
 	$(MAKE) --no-print-directory -j1 bench design-slice THREADS=$(CI_BENCH_THREADS)
 
 ci-bench-f0:
-	$(MAKE) --no-print-directory -j1 f0-bench f0-bench-same f0-design-slice THREADS=$(CI_BENCH_THREADS)
+	$(MAKE) --no-print-directory -j1 f0-bench f0-bench-same f0-collect-order-fault f0-design-slice THREADS=$(CI_BENCH_THREADS)
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-place equiv-slice early-slice early-top THREADS=$(CI_LAYOUT_THREADS)

@@ -213,6 +213,25 @@ f0-bench-same: f0-sources
 		echo "bench same: $$run logs alike, $$(grep -c . $(F0_BENCH_SAME_DIR)/f0_$$run.log) lines"; \
 	done
 
+# The collector's pointer with + 1 in place of - 1 (tests/cases/f0_collect_fault/rtl.patch)
+# takes the wrong slices after the last one taken, which only the order of records of
+# different slices shows: F0's bench must fail collect_order on it, on that order (run 029).
+F0_COLLECT_FAULT_DIR = $(F0_DIR)/checks/collect_order_fault
+.PHONY: f0-collect-order-fault
+f0-collect-order-fault: f0-sources
+	rm -rf $(F0_COLLECT_FAULT_DIR)
+	mkdir -p $(F0_COLLECT_FAULT_DIR)
+	cp -r $(F0_DIR)/rtl $(F0_COLLECT_FAULT_DIR)/
+	patch -d $(F0_COLLECT_FAULT_DIR) -p1 --quiet < $(PROJECT_DIR)/tests/cases/f0_collect_fault/rtl.patch
+	printf '%s\n' $(f0_bench_models) $(patsubst $(F0_DIR)/%,$(F0_COLLECT_FAULT_DIR)/%,$(call f0_rtl_files,monza_rb)) \
+		$(addprefix $(F0_DIR)/tb/,$(f0_bench_files)) > $(F0_COLLECT_FAULT_DIR)/fault.f
+	cd $(PROJECT_DIR) && THREADS=2 $(SIM_RUN) monza_rb_tb $(F0_COLLECT_FAULT_DIR)/fault.f $(F0_COLLECT_FAULT_DIR)/collect_order.log \
+		+test=collect_order || true
+	! grep -q '^BENCH PASS$$' $(F0_COLLECT_FAULT_DIR)/collect_order.log
+	grep -q '^BENCH FAIL at edge [0-9]* (t0 + [0-9]*): collect order: beat 3 after the stall' $(F0_COLLECT_FAULT_DIR)/collect_order.log
+	! grep '^BENCH FAIL at edge' $(F0_COLLECT_FAULT_DIR)/collect_order.log | grep -v ': collect order: '
+	@echo "collect order: the collector's pointer fault fails collect_order on the order of its beats"
+
 # the same on c1's bench with a workload that idles 2,000 cycles longer, which must fail
 f0-bench-same-bad: f0-sources
 	rm -rf $(F0_DIR)/checks/bench_same_bad

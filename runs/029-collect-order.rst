@@ -61,6 +61,11 @@ first range's fourth beat, and in each range after it:
 
    BENCH FAIL at edge 6988 (t0 + 859): collect order: beat 3 after the stall took slices 1 and 2 after slice 2, expected 3 and 4 (beats: 3:4 6:-1 1:2 1:2 1:2 1:2 1:2 4:5 3:4 3:4 3:4 3:6 1:2 1:2 1:2 1:2 4:5 3:4 3:4)
 
+``make f0-collect-order-fault`` applies that line (``tests/cases/f0_collect_fault/rtl.patch``)
+to a copy of F0's RTL, runs ``+test=collect_order`` on it and passes only where the bench
+fails, at the fourth beat after the stall, and on order alone; CI runs it. On F0's own RTL
+the same run logs ``BENCH PASS``, which fails the target.
+
 Every stepping's RTL takes ``rb_collect.sv`` unchanged from ``rtl/``, and CI runs F0's bench
 on it, so the fault now fails CI. The test stands in F0's bench alone: A0's bench is locked,
 and C1's bench, on which C1, D0 and E0 are signed off, is not changed, so neither of them
