@@ -95,13 +95,19 @@ The commits of this run change only the bench patch and the documents, so these 
    SIGNOFF PASS rb_slice-f0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (--record, 8 threads)
    SIGNOFF PASS rb_slice-f0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release, 12 threads)
    SIGNOFF PASS monza_rb-f0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (--record, 12 threads)
-   TOP_RELEASE
+   SIGNOFF PASS monza_rb-f0: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release, 8 threads)
 
 Every recorded figure came out as in runs 027 and 028, so ``runs/signoff.csv`` did not change:
 the slice +90.1 ps, +7.2 ps, 5,642.5 um\ :sup:`2` and 28.612 mW, the top +83.3 ps, +4.1 ps,
 4,475.3 um\ :sup:`2` of its own cells and 233.19 mW for the block. The slice's
 mutants: 30 of 30 and 19 of 20, with the control mutant 97 the only survivor.
-The top's: 30 of 30 and 19 of 20, with the control mutant 96 the only survivor.
+The top's: 30 of 30 and 19 of 20, with the control mutant 96 the only survivor. ``make
+f0-limits`` found the 10 ps hold uncertainty and the 110 ps transition limit in every mode
+and corner of both ``--release`` runs.
+
+``.ci/run`` passed in a clean clone of commit ``ced13d6`` with an empty environment in
+15 minutes 23 seconds, beside the top's ``--release`` run, ``make f0-collect-order-fault``
+among its steps.
 
 ``b0_limits``, tried again
 --------------------------

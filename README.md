@@ -8,9 +8,9 @@ The specification is [doc/spec.rst](doc/spec.rst), what is seen at the ports is 
 
 ## Status
 
-**Release 1.6 is declared at commit `4087d27`.** Derivative F0 now carries the mend of `eco/f0/rtl.patch`: a merge bank merges an update that reads a count of 0 only where the sequencer holds the entry open, so a stray partial that reaches its entry after its row has completed is dropped with `status_flags[4]` and the next range runs exactly, and `s_axis_ptr` and every `pe<n>_part` close at the edge at which their logic takes reset ([doc/interface.rst](doc/interface.rst), Merging and Reset). F0 was laid out again from that RTL in release 1.5's outline, and `rb_slice-f0` and `monza_rb-f0` passed whole sign-off runs with `--record` and with `--release` (run 027), with every goal met. F0, E0, D0, B0 with A0, C1 with C0 and the grade rebuilt in clean clones of the commits that [runs/027-rebuild-checks.txt](runs/027-rebuild-checks.txt) names, whose layout inputs are those of `4087d27`, and matched their manifests in all 16 files, and `make handoff-f0` and `make f0-limits` passed. The commits after `4087d27` change no layout, constraint or RTL file. F0's bench gained the test `closes`, which catches the merge-bank mutant that had survived in the top since D0, and F0's released layouts passed sign-off again on that bench with `--record` and `--release` at both levels, every figure as in run 027 (run 028, on the inputs of commit `9ed79fd`). They also add a report that lays nothing out (`make f0-input-forks`), which traces the top's thin setup margin to hold buffers ahead of an input's first fork, export `FLOW_HOME` to the flow's recipes, and change the documents and run records. A0 to E0 are as released in 1.2 to 1.4 and keep both faults that F0 mends; release 1.5's F0, on E0's netlists, stands at commit `829636e`. CI now runs F0's bench, coverage and mutants and F0's placement and early checks beside A0's; `.ci/run` passed in about 25 minutes in a clean clone of commit `e38196c` with an empty environment, beside a top's sign-off run. What stays open is listed under "Open" below and in [signoff/pending](signoff/pending).
+**Release 1.6 is declared at commit `4087d27`.** Derivative F0 now carries the mend of `eco/f0/rtl.patch`: a merge bank merges an update that reads a count of 0 only where the sequencer holds the entry open, so a stray partial that reaches its entry after its row has completed is dropped with `status_flags[4]` and the next range runs exactly, and `s_axis_ptr` and every `pe<n>_part` close at the edge at which their logic takes reset ([doc/interface.rst](doc/interface.rst), Merging and Reset). F0 was laid out again from that RTL in release 1.5's outline, and `rb_slice-f0` and `monza_rb-f0` passed whole sign-off runs with `--record` and with `--release` (run 027), with every goal met. F0, E0, D0, B0 with A0, C1 with C0 and the grade rebuilt in clean clones of the commits that [runs/027-rebuild-checks.txt](runs/027-rebuild-checks.txt) names, whose layout inputs are those of `4087d27`, and matched their manifests in all 16 files, and `make handoff-f0` and `make f0-limits` passed. The commits after `4087d27` change no layout, constraint or RTL file. F0's bench gained the test `closes`, which catches the merge-bank mutant that had survived in the top since D0, and F0's released layouts passed sign-off again on that bench with `--record` and `--release` at both levels, every figure as in run 027 (run 028, on the inputs of commit `9ed79fd`). It has since gained the test `collect_order`, which holds the collector's picks to their round robin and catches a one-line fault of `rtl/rb_collect.sv` that passed every earlier test. F0's layouts, rebuilt from the committed files with all 16 files equal to their manifest, passed sign-off again on that bench with `--record` and `--release` at both levels, every figure as in run 027 (run 029, on the inputs of commit `203a982`). The commits after `4087d27` also add a report that lays nothing out (`make f0-input-forks`), which traces the top's thin setup margin to hold buffers ahead of an input's first fork, export `FLOW_HOME` to the flow's recipes, and change the documents and run records. A0 to E0 are as released in 1.2 to 1.4 and keep both faults that F0 mends; release 1.5's F0, on E0's netlists, stands at commit `829636e`. CI now runs F0's bench, coverage and mutants and F0's placement and early checks beside A0's; `.ci/run` passed in about 15 minutes in a clean clone of commit `ced13d6` with an empty environment, beside a top's sign-off run (run 029). What stays open is listed under "Open" below and in [signoff/pending](signoff/pending).
 
-**Derivative F0** ([runs/027-f0-mend.rst](runs/027-f0-mend.rst), [runs/026-f0.rst](runs/026-f0.rst), [runs/028-f0-top-margin.rst](runs/028-f0-top-margin.rst)) is D0's RTL with `eco/f0/rtl.patch`, tested by C1's bench with `eco/f0/tb.patch`, whose three tests run behind the `reset`, `malformed` and `banks` runs (`make f0-bench-same` holds C1's twelve runs to C1's logs), and proved against that RTL by sign-off. It is synthesized with E0's settings, its slice at 75 ps of setup uncertainty. The slice keeps its 81.00 um and narrows to 176.26 um (14,276.7 um², goal 14,300), with the core held at the 3,244 sites that E0's netlist gave under the 5,700 um² ceiling, 16.5 um between its edges and the macro columns, spare islands on a grid derived from its core, gates cloned only past 120 um and a tree whose leaves aim at 45 ps; the block is 219.34 x 677.97 um (148,703.7 um², goal 149,000) with the top's column kept at 34 um (the specification's *Derivative F0*). The slice sets up by +90.1 ps at SS (goal +70), holds by +7.2 ps at FF, has 5,642.5 um² of cells (goal 5,700) and fills 53.5% of its core, and draws 28.61 mW on the workload at TT (goal 28.70). The top sets up by +83.3 ps (goal +80) with no margin on its last repair and holds by +4.1 ps, with 10 ps more hold kept in the layout on the spine's first return registers, and the block draws 233.19 mW (goal 234.0), of which the top's own is 4.286 mW (C1's 4.376). F0 keeps the fixes of E0's open items: its views and layout read tied inputs as sign-off does, so the PE inputs read within 0.1 ps between the views and flat timing; the slice keeps 25 ps of hold on its PE outputs, so no PE output of the top has a hold buffer ahead of its port buffer; and the collector's output gate shares its launchers' branch of the tree (`flow/monza_rb/gate_branches.tcl`). IR drop from the same bump map is 1.23% in the top and 0.46% in the slice. The F0 slice's outline, pins, pin order and macro places are those of release 1.5's F0 slice.
+**Derivative F0** ([runs/027-f0-mend.rst](runs/027-f0-mend.rst), [runs/026-f0.rst](runs/026-f0.rst), [runs/028-f0-top-margin.rst](runs/028-f0-top-margin.rst), [runs/029-collect-order.rst](runs/029-collect-order.rst)) is D0's RTL with `eco/f0/rtl.patch`, tested by C1's bench with `eco/f0/tb.patch`, whose four tests run behind the `reset`, `malformed`, `results` and `banks` runs (`make f0-bench-same` holds C1's twelve runs to C1's logs), and proved against that RTL by sign-off. It is synthesized with E0's settings, its slice at 75 ps of setup uncertainty. The slice keeps its 81.00 um and narrows to 176.26 um (14,276.7 um², goal 14,300), with the core held at the 3,244 sites that E0's netlist gave under the 5,700 um² ceiling, 16.5 um between its edges and the macro columns, spare islands on a grid derived from its core, gates cloned only past 120 um and a tree whose leaves aim at 45 ps; the block is 219.34 x 677.97 um (148,703.7 um², goal 149,000) with the top's column kept at 34 um (the specification's *Derivative F0*). The slice sets up by +90.1 ps at SS (goal +70), holds by +7.2 ps at FF, has 5,642.5 um² of cells (goal 5,700) and fills 53.5% of its core, and draws 28.61 mW on the workload at TT (goal 28.70). The top sets up by +83.3 ps (goal +80) with no margin on its last repair and holds by +4.1 ps, with 10 ps more hold kept in the layout on the spine's first return registers, and the block draws 233.19 mW (goal 234.0), of which the top's own is 4.286 mW (C1's 4.376). F0 keeps the fixes of E0's open items: its views and layout read tied inputs as sign-off does, so the PE inputs read within 0.1 ps between the views and flat timing; the slice keeps 25 ps of hold on its PE outputs, so no PE output of the top has a hold buffer ahead of its port buffer; and the collector's output gate shares its launchers' branch of the tree (`flow/monza_rb/gate_branches.tcl`). IR drop from the same bump map is 1.23% in the top and 0.46% in the slice. The F0 slice's outline, pins, pin order and macro places are those of release 1.5's F0 slice.
 
 **Stepping E0** ([runs/025-e0.rst](runs/025-e0.rst)) has D0's RTL and C1's patched bench in C0's outline, pins and macro places with C0's spare islands (`make e0-dropin`). Its synthesis gates the enables of 1,653 more registers behind 211 clock gates, register gates whose registers spread over more than 60 um are cloned at their clusters (101 clones), the chains are ordered by gate, the tree's root buffer stands at the slice's `clk` pin, the one full adder on a slice port path is split into gates, and the top's west input buffers stand at their pins. The slice sets up by +82.1 ps (goal +65), has 5,615.4 um² of cells (goal 5,850) and draws 28.67 mW (goal 29.35); the top sets up by +100.8 ps, since its last repair keeps 100 ps in hand, and the block draws 233.9 mW (goal 239.3).
 
@@ -62,10 +62,10 @@ The RTL of A0, B0, the grade and C0 was frozen at commit `65f5575`, which gave t
 | cells, placed | block about 223,000 and 64 SRAMs | slice 41,240, top 23,803, block 353,723 with 56 SRAMs (293,704 at synthesis) | slice 41,286, top 24,013, block 354,301 | slice 41,433, top 27,407, block 358,871 | slice 42,179, top 27,808, block 365,240 | C0's | slice 38,997, top 28,185, block 340,161 | slice 33,807, top 28,463 | slice 34,388, top 28,632 | sign-off placement, levels |
 | scan shift | every chain | 36 top chains: 32 of 2,101 to 2,102 flip-flops through the slices, 4 of 1,742 to 1,743 | the same chains | all 36 chains | all 36 chains: 32 of 2,115 flip-flops through the slices, 4 of 1,764 | all 36 chains, on C0's chain lists | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | all 36 chains: 32 of 2,115 to 2,116 flip-flops, 4 of 1,764, with every gate open | all 36 chains: 32 of 2,114 flip-flops, 4 of 1,764, with every gate open | `make scan-sim-slice scan-sim-top` and the stepping's own |
 | four-state reset | no control output unknown | slice 8 and top 30 outputs known over 400 cycles | the same | the same | the same | the same | the same, and all 147 and 1,240 gate enables known | the same, and all 459 and 3,736 gate enables known | the same, and all 382 and 3,120 gate enables known | `make reset-x-slice reset-x-top` and the stepping's own |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | the same | the same | the patched bench: 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; as D0 | F0's bench with `closes` (run 028): 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 at each level | same | the same | the same | the patched bench: 15 of 15; 100% and 100%; 30 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | C1's bench: 15 of 15; 100% and 100%; as D0 | F0's bench with `closes` and `collect_order` (runs 028, 029): 15 of 15; 100% and 100%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 | equivalence, routed netlists | proved | both levels | both levels | both levels | both levels | both levels, against the patched RTL | both levels, against D0's RTL | both levels, against D0's RTL (own proof of the slice inconclusive, `e0_equiv_own`) | both levels, against F0's RTL (own proof of the placed slice undecided, `f0_equiv_own`) | sign-off equiv and rtl; `make c0-equiv-slice c0-equiv-top`, `c1-equiv-slice c1-equiv-top` |
 
-Weaknesses known: F0's top sets up by +83.3 ps against its +80 ps goal, on two paths from `s_axis_ptr_tvalid` through three hold buffers (88.8 ps at SS) that the final repair put on the fork behind the input's buffer, where the rule of `flow/monza_rb/input_forks.tcl` stops ([runs/028-f0-top-margin.rst](runs/028-f0-top-margin.rst)), and holds by +4.1 ps at FF, its slice's tree reaches the registers 200 to 267 ps after the `clk` pin at SS, a spread of 67 ps from leaves that aim at 45 ps, with `test_mode` high a pointer beat offered in the cycle that ends at the edge that first samples `rst_n` low still transfers and is dropped, since the top takes its reset from the pin at that edge, and its outline does not take the place of A0's. A0 to E0 keep both faults that F0 mends. E0's top holds by only +1.9 ps at FF, on a collector path (`pick_first_q[32]` to `base_q[4]`), since its last repair keeps 100 ps of setup in hand; E0's slice tree is 30 ps over its latency aim and its top's own power 0.12 mW over C1's, and its own checks that miss are listed above. D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.06 ps better than the routed slice on 400 ports at FF (`d0_views`), from the 4 ps of wire between the slice's `clk` pin and its root buffer. In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. The B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
+Weaknesses known: F0's top sets up by +83.3 ps against its +80 ps goal, on two paths from `s_axis_ptr_tvalid` through three hold buffers (88.8 ps at SS) that the final repair put on the fork behind the input's buffer, where the rule of `flow/monza_rb/input_forks.tcl` stops ([runs/028-f0-top-margin.rst](runs/028-f0-top-margin.rst)), and holds by +4.1 ps at FF, its slice's tree reaches the registers 200 to 267 ps after the `clk` pin at SS, a spread of 67 ps from leaves that aim at 45 ps, with `test_mode` high a pointer beat offered in the cycle that ends at the edge that first samples `rst_n` low still transfers and is dropped, since the top takes its reset from the pin at that edge, and its outline does not take the place of A0's. A0 to E0 keep both faults that F0 mends. The collector's round robin is held by F0's bench alone (`collect_order`): A0's locked bench and C1's bench, on which A0 to E0 are signed off, do not tell the fault of run 029 from the design, though every stepping has the same collector. E0's top holds by only +1.9 ps at FF, on a collector path (`pick_first_q[32]` to `base_q[4]`), since its last repair keeps 100 ps of setup in hand; E0's slice tree is 30 ps over its latency aim and its top's own power 0.12 mW over C1's, and its own checks that miss are listed above. D0's gated tree is twice C0's in buffers and 50 ps longer, so the D0 slice sets up by +56.5 ps against C0's +97.9 at SS and holds by +5.6 ps at FF, its hold buffers take 6.8% of the slice's cell area, and its views read up to 1.06 ps better than the routed slice on 400 ports at FF (`d0_views`), from the 4 ps of wire between the slice's `clk` pin and its root buffer. In D0's top the layout mode times the reset synchronizer's bypass from `rst_n`, which C0's and C1's layout mode left untimed; their sign-off runs timed it and met hold. The B0 top holds at FF by 0.7 ps with its 10 ps uncertainty, on a path of the top's own spine (`g_back[0].tap_result_q[33]` to `g_tap[2].tap_beat_q[122]`). Release 1.0's block views read every port about 1.1 ps better on one check and worse on the other than the routed block, because the `clk` pin has about 60 um of wire to the tree's root buffer, which a view holds only as pin capacitance. The grade and C0 remove that with a buffer at the pin. The grade's top has the thinnest setup margin of all: +10.5 ps in sign-off and +8.7 ps flat at SS, from `s_axis_ptr_tlast` through four hold buffers at the port into `u_ingress.state_q[0]`. C0 and C1 keep 35 um of wire on `scan_in[15]`'s port net ahead of its buffer, which reads 0.73 ps in their views. The views are written in the layout mode, so the chip must treat `rst_n` as asynchronous in its functional mode. The SRAM macros have only a typical Liberty and no layout, so figures that rest on them are estimates. ASAP7 has no LVS deck, so sign-off traced metal and vias to the cells' pins and extracted no device. Runs 001 to 016 are recorded in [runs/](runs/runs.csv).
 
 ## Building
 
@@ -73,7 +73,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and the project's checks on bad inputs, then side by side the bench, coverage and mutants of A0's RTL and of F0's (F0's bench against C1's runs too), and A0's and F0's slices through global placement with their checks, A0's proof of that netlist, and the early sign-off of both levels of each |
+| `make ci` | the test command: model tests and the project's checks on bad inputs, then side by side the bench, coverage and mutants of A0's RTL and of F0's (F0's bench against C1's runs too, and on the collector fault of run 029), and A0's and F0's slices through global placement with their checks, A0's proof of that netlist, and the early sign-off of both levels of each |
 | `make bench` | sign-off's bench and mutant checks on the RTL |
 | `make model-test` | the reference model's tests |
 | `make place-slice`, `make final-slice`, `make abstract-slice` | synthesis, floorplan and placement, tree, routing and GDS of the slice, and its views for the top |
@@ -106,7 +106,7 @@ The project needs the sign-off command `signoff`, which judges every level, and 
 | `make e0-sources`, `e0-final-slice`, `e0-abstract-slice`, `e0-final-top`, `e0-abstract-top`, `signoff-e0` | stepping E0 under `build/e0`: D0's patched RTL copied and held to it file by file, its layouts with synthesis clock gates and gate clones, its whole sign-off runs on C1's patched bench, and its own checks with the prefix `e0-`, among them `e0-dropin` (against C0), `e0-check-views` (1 ps), `e0-flat-timing`, `e0-port-arcs` (no cell on a slice port path times one output from another, and D0's slice fails) and `e0-gate-checks` |
 | `make e0-trial-slice`, `e0-scan-hops`, `clock-latencies` | a placed or routed E0 slice's worst slack by unit with its gate enables by kind, and its power estimate; the shift paths between gated branches of D0's and E0's chains; the clock latency of every stepping's routed levels |
 | `make handoff-e0`, `e0-limits` | E0's hand-off folder, as D0's, and the check that every mode and corner of each E0 run read the 10 ps hold uncertainty and 110 ps limit |
-| `make f0-sources`, `f0-final-slice`, `f0-abstract-slice`, `f0-final-top`, `f0-abstract-top`, `signoff-f0` | derivative F0 under `build/f0`: D0's RTL patched with `eco/f0/rtl.patch` and C1's bench with `eco/f0/tb.patch` (each refused when a hunk leaves its folder), its layouts in the compact outline, its whole sign-off runs, and its own checks with the prefix `f0-`, among them `f0-check-views` (1 ps), `f0-flat-timing`, `f0-port-arcs`, `f0-gate-checks`, `f0-check-floorplan-top`, `f0-bumps` and `f0-bench-same` (C1's twelve runs log alike on C1's bench and F0's, and `f0-bench-same-bad` shows it fail) |
+| `make f0-sources`, `f0-final-slice`, `f0-abstract-slice`, `f0-final-top`, `f0-abstract-top`, `signoff-f0` | derivative F0 under `build/f0`: D0's RTL patched with `eco/f0/rtl.patch` and C1's bench with `eco/f0/tb.patch` (each refused when a hunk leaves its folder), its layouts in the compact outline, its whole sign-off runs, and its own checks with the prefix `f0-`, among them `f0-check-views` (1 ps), `f0-flat-timing`, `f0-port-arcs`, `f0-gate-checks`, `f0-check-floorplan-top`, `f0-bumps`, `f0-bench-same` (C1's twelve runs log alike on C1's bench and F0's, and `f0-bench-same-bad` shows it fail) and `f0-collect-order-fault` (`collect_order` fails on the order of the beats with the collector's pointer of `tests/cases/f0_collect_fault/rtl.patch`) |
 | `make f0-trial-slice`, `f0-equiv-slice` | a placed, global-routed or routed F0 slice's worst slack by unit and its power on the workload, in `build/f0` or a trial folder under `build/` (`F0_DIR`); the project's own proof of the placed F0 slice against F0's RTL, which ends undecided (`f0_equiv_own`) |
 | `make handoff-f0`, `f0-limits` | F0's hand-off folder, as E0's, and the check that every mode and corner of each F0 run read the 10 ps hold uncertainty and 110 ps limit |
 | `make manifest-a0`, `manifest-b0`, `manifest-g1000`, `manifest-c0`, `manifest-c1`, `manifest-d0`, `manifest-e0`, `manifest-f0` | the checksums of a stepping's layouts, views, routed netlists and SPEFs in the current build, written to `runs/manifests/` by `scripts/manifest.py`, with the GDS dates and the SPEF and Liberty date fields left out |
