@@ -16,9 +16,10 @@ last one taken, ``~((latest << 1) - 1)`` for the one-hot ``latest``. With ``+ 1`
 the other slices wait. No record is lost, changed or sent twice, a beat still carries two
 records whenever two slices are waiting, and every range drains, so the sums, the record
 counts, the closing beat, the order within a bank and the record rates that the bench checks
-all stay as they were (in the run below, every failure of the changed RTL is one of order). The one output that shows the fault is the
-order of records of different slices, which no earlier test held to the round robin: the
-bench cannot see from the ports which slices have rows waiting at a pick.
+all stay as they were (in the run below, every failure of the changed RTL is one of order).
+The one output that shows the fault is the order of records of different slices, which no
+earlier test held to the round robin: the bench cannot see from the ports which slices have
+rows waiting at a pick.
 
 The test ``collect_order``
 --------------------------
@@ -38,17 +39,17 @@ the eight, the bench:
   whose partials have all been taken, and no partial left in any PE model;
 - opens the port to a beat a cycle and notes the slices of each beat's records.
 
-The three beats held through the stall were picked while some slices had nothing waiting,
+The three beats held through the stall may have been picked while some slices had nothing waiting,
 so the check starts at the fourth beat: each of the next 16 beats (four rounds) must carry
 two records, from slice s and s + 1 modulo 8, with s the slice after the last one of the beat
 before. The sums, counts and closing beat are checked as in every run.
 
-On F0's RTL, seed 1, the fourth beat started at slice 0, 3, 2, 3, 4, 1, 6 and 7 for
-L = 0 to 7, so the check starts at even and odd slices and wraps from slice 7 to 0. A probe
-outside the bench, which printed ``u_collect.waiting`` at every pick, found all eight slices
-waiting at every pick from the release to the 43rd beat at least, in each of the eight
-ranges, so the 16 checked beats (the 4th to the 19th) are picked with every slice waiting.
-The run's line for L = 0:
+In the ``results`` run on F0's RTL (seed 1) the fourth beat started at slice 0, 3, 2, 3, 4,
+1, 6 and 7 for L = 0 to 7, so the check starts at even and odd slices and wraps from slice 7
+to 0. A probe outside the bench printed ``u_collect.waiting`` at every pick of the eight
+ranges, in the ``results`` run and in ``+test=collect_order`` alone: each pick with a slice
+not waiting came after at least 43 beats had left, so the 16 checked beats (the 4th to the
+19th) are picked with every slice waiting. The run's line for L = 0:
 
 .. code-block:: text
 
